@@ -119,6 +119,8 @@ The banks take their turn in bank order 0 to 3, and bank b's shared check passes
 that banks below b asked of the same shared pool in that cycle, covers its own need. Lower banks count whether they were
 granted or not. So a message can be denied while the shared pool holds enough for it alone, but only when the shared pool
 is nearly empty, and the pool never lends more than it holds. Only granted messages take credits from the shared pools.
+A lower bank whose message is shadowed counts what it would ask. A lower bank whose word is uncorrectable counts its
+whole need of each kind, because its dedicated counts are unknown.
 
 Messages of one descriptor that fall in the same bank are checked in slot order, one per cycle, and each sees the debits of
 the ones before it.
@@ -128,8 +130,8 @@ Return
 
 A return of h header and d data credits to a pool first repays the pool's borrowed count of each kind, up to that count.
 Repaid credits go back to the port's shared pool two cycles after the return's check. The rest is added to the dedicated
-count, which saturates at its field maximum (4095 header, 65535 data). A return that saturates a count raises
-``ecc_saturated`` for its bank, and the excess is lost.
+count, which saturates at its field maximum (4095 header, 65535 data). A return whose sum exceeds the maximum raises
+``ecc_saturated`` for its bank, and the excess is lost. A return that reaches the maximum exactly raises no event.
 
 A return to an uncorrectable word changes nothing. It raises ``ecc_lost`` for its bank, and its header and data amounts
 appear on ``ecc_lost_header`` and ``ecc_lost_data`` in the same cycle, so the register block counts the credits lost.
@@ -596,7 +598,8 @@ Initialization
 
 Writing ``COMMAND`` with bit 0 set starts initialization. The register block writes every pool word of every partition
 (op 1) with the ``DEDICATED`` size of its channel, then loads every port's shared pools (op 3) from ``SHARED``. ``STATUS``
-shows busy meanwhile, and initialized when it is done. ``cfg_enable`` then rises and the partitions accept descriptors and
+shows busy meanwhile, and initialized when it is done. ``cfg_enable`` then rises, and ``desc_ready`` and ``ret_ready``
+follow within 16 cycles, and the partitions accept descriptors and
 returns, which they refuse until then because the pool words are undefined after power-up.
 
 The command is accepted once per reset. A second write with bit 0 set, during or after initialization, is answered with
