@@ -119,8 +119,8 @@ The banks take their turn in bank order 0 to 3, and bank b's shared check passes
 that banks below b asked of the same shared pool in that cycle, covers its own need. Lower banks count whether they were
 granted or not. So a message can be denied while the shared pool holds enough for it alone, but only when the shared pool
 is nearly empty, and the pool never lends more than it holds. Only granted messages take credits from the shared pools.
-A lower bank whose message is shadowed counts what it would ask. A lower bank whose word is uncorrectable counts its
-whole need of each kind, because its dedicated counts are unknown.
+A lower bank whose message is shadowed counts what it would ask. A lower bank whose word is uncorrectable asks nothing,
+because its message is denied whatever the shared pool holds.
 
 Messages of one descriptor that fall in the same bank are checked in slot order, one per cycle, and each sees the debits of
 the ones before it.
@@ -502,9 +502,10 @@ full, so a port can send one return every cycle while the path ahead flows. For 
 picks one of the skid heads that target it, and an output register passes it to the partition. Returns of one egress port
 are delivered in order. Returns of different egress ports to one ingress port are delivered in round-robin order.
 
-A return transferred at a top pin in cycle t, without contention, is registered in the top (t), arbitrated (t+1), registered
-at the partition pin (t+2), enqueued (t+3), issued (t+4), read (t+5), corrected (t+6) and checked (t+7), and its word is
-written at the end of cycle t+8. A debit checked in cycle t+8 or later sees it. We measure this latency from the pins: a
+A return transferred at a top pin in cycle t, without contention, is registered in the top (t), arbitrated (t+1) and
+registered at the partition pin (t+2). When its bank's queue is empty it bypasses the queue and is issued in t+3, read in
+t+4, corrected in t+5 and checked in t+6, and its word is written at the end of cycle t+7. A debit checked in cycle t+7 or
+later sees it. A return that has to queue waits for the returns ahead of it and for a free slot. We measure this latency from the pins: a
 descriptor transferred in cycle a is checked in cycle a+5, so the earliest descriptor that is granted on the returned
 credits gives the check cycle, and the latency is that cycle less t plus one (the write). The bound is 10 cycles.
 

@@ -102,9 +102,10 @@ measures exactly 2.0 cycles, the bound, because the two-cycle rule has no slack 
 Return latency
 ~~~~~~~~~~~~~~
 
-A return transferred at a top pin in cycle t is held in the skid buffer (t), arbitrated (t+1), registered at the partition
-pin (t+2), enqueued (t+3), issued (t+4), read (t+5), corrected (t+6) and checked (t+7), and its word is written at the
-end of t+8. The requirement is ten cycles. Under the heaviest debit load in its bank a return waits at most two further
+A return transferred at a top pin in cycle t is held in the skid buffer (t), arbitrated (t+1) and registered at the
+partition pin (t+2). An empty queue is bypassed, so the return issues in t+3, is read in t+4, corrected in t+5 and checked
+in t+6, and its word is written at the end of t+7. The requirement is ten cycles, so two are spare. The plan's first
+schedule enqueued every return, which costs one more cycle. Under the heaviest debit load in its bank a return waits at most two further
 slots (two debits in a row), and each return queued ahead of it adds up to three cycles.
 
 Clocking and reset
