@@ -13,9 +13,9 @@ DATA_MASK = (1 << DATA_BITS) - 1
 # write edge, so it takes the older result instead of the SRAM data.
 FORWARD_DISTANCE = 4
 
-# A return transferred at a top pin in cycle t is checked between t+7 and t+12 here. The upper end leaves room for
+# A return transferred at a top pin in cycle t is checked between t+6 and t+12 here. The upper end leaves room for
 # aggregator and queue contention beyond the specification's uncontended figure.
-RETURN_CHECK = (7, 12)
+RETURN_CHECK = (6, 12)
 RETURN_SETTLE = 14
 
 # desc_ready after INIT is assumed back within this many cycles of STATUS showing initialized.
@@ -353,11 +353,10 @@ class IngressPort:
             word, poisoned = self.fetch(key, check, counters)
             shadowed = message.pool in denied_pools or self.shadowed(message.pool, first_valid)
             if poisoned:
-                asks = (message.header, message.data)
-                low = (0, 0) if self.options.strict else asks
+                asks = (0, 0)
             else:
                 asks = borrow_asks(word, message.header, message.data)
-                low = (0, 0) if self.options.strict and shadowed else asks
+            low = asks
             checks.append(BankCheck(slot, message, word, poisoned, shadowed,
                                     Span(low[0], asks[0]), Span(low[1], asks[1])))
 

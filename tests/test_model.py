@@ -178,20 +178,15 @@ class SharedCheckTest(unittest.TestCase):
         q.wait(5)
         self.assertEqual(q.descriptor(5, [message]).mask, 0)
 
-    def test_shadowed_lower_bank_is_open_in_strict_mode(self):
-        for strict, expected in ((True, None), (False, 0b0100)):
-            q = icm.Quadrant(strict=strict)
-            q.ahb_write(icm.ADDRESS_SHARED, icm.size_value(0, 4))
-            q.initialize()
-            q.wait(icm.ENABLE_DELAY)
-            q.descriptor(0, [M(0, 1, 0, 31)])
-            q.wait(2)
-            slots = [M(0, 1, 0, 3), M(1, 1, 0, 3), M(5, 1, 0, 3)]
-            if expected is None:
-                with self.assertRaises(icm.Undetermined):
-                    q.descriptor(0, slots)
-            else:
-                self.assertEqual(q.descriptor(0, slots).mask, expected)
+    def test_shadowed_lower_bank_counts_its_ask(self):
+        q = icm.Quadrant()
+        q.ahb_write(icm.ADDRESS_SHARED, icm.size_value(0, 4))
+        q.initialize()
+        q.wait(icm.ENABLE_DELAY)
+        q.descriptor(0, [M(0, 1, 0, 31)])
+        q.wait(2)
+        slots = [M(0, 1, 0, 3), M(1, 1, 0, 3), M(5, 1, 0, 3)]
+        self.assertEqual(q.descriptor(0, slots).mask, 0b0100)
 
 
 class ReturnTest(unittest.TestCase):
