@@ -1,0 +1,25 @@
+include = "signoff/icm_quadrant.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/icm_quadrant/1_synth.v"
+odb = "build/icm_quadrant/final.odb"
+gds = "build/icm_quadrant/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/icm_quadrant.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/icm_quadrant.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after global placement"
