@@ -514,7 +514,9 @@ Register block
 
 The register block is an AHB-Lite slave. Only word transfers (``ahb_hsize`` 2) to word-aligned addresses are supported;
 any other size, or an unaligned address, is answered with ERROR. Writes complete with no wait state, register reads with one
-(so ``ahb_hrdata`` leaves a flop), and pool-word accesses with as many as the partition takes. Reads of unmapped addresses
+(so ``ahb_hrdata`` leaves a flop), and pool-word accesses with as many as the partition takes. A write to ``COMMAND``
+after initialization has started takes one wait state, because its response depends on ``ahb_hwdata`` bit 0, which
+arrives in the data phase. Reads of write-only registers return 0. Reads of unmapped addresses
 return 0, and writes to them or to read-only registers are ignored, both with OKAY. An ERROR response takes two cycles, as
 AHB-Lite requires.
 
@@ -629,6 +631,9 @@ The quadrant's reset is pipelined two stages in the top and two more in each par
 and ``ahb_hreadyout`` take ``rst_n`` at the pin, without the pipeline. A transfer whose address phase comes in the first
 cycles after ``rst_n`` rises is held with wait states until the register block and the partitions are out of reset, and
 then completes, so it is never lost.
+
+Each level's ports follow that level's pipelined reset. A transfer accepted in the cycles after ``rst_n`` falls and
+before the pipeline asserts is discarded by the reset, like any other transfer in flight.
 
 A reset in mid-traffic discards every descriptor, return and configuration request in flight. No grant comes for a
 descriptor accepted before the reset. The pool words must be initialized again, which the once-per-reset rule allows. The
