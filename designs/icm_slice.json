@@ -57,6 +57,8 @@
       "+test=ecc",
       "+test=reset",
       "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=forward",
       "+test=limits",
       "+test=cases"

@@ -633,7 +633,9 @@ cycles after ``rst_n`` rises is held with wait states until the register block a
 then completes, so it is never lost.
 
 Each level's ports follow that level's pipelined reset. A transfer accepted in the cycles after ``rst_n`` falls and
-before the pipeline asserts is discarded by the reset, like any other transfer in flight.
+before the pipeline asserts is discarded by the reset, like any other transfer in flight. The partitions take the top's
+pipelined reset at their ``rst_n`` pins, so ``grant_valid`` can still pulse in the two cycles after ``rst_n`` falls at the
+top pin, and never later until new descriptors are accepted.
 
 A reset in mid-traffic discards every descriptor, return and configuration request in flight. No grant comes for a
 descriptor accepted before the reset. The pool words must be initialized again, which the once-per-reset rule allows. The
