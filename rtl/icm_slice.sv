@@ -1,6 +1,6 @@
 // Partition of two ingress ports with their pool banks, shared pools and configuration slave.
 module icm_slice #(
-  parameter int RETURN_QUEUE_DEPTH = 4
+  parameter int RETURN_QUEUE_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
