@@ -1,0 +1,160 @@
+.DEFAULT_GOAL := place
+LEVEL ?= icm_slice
+THREADS ?= 4
+PYTHON ?= python3
+
+include flow/config.mk
+-include flow/synth.mk
+
+BUILD ?= build/$(LEVEL)
+NETLIST ?= $(BUILD)/1_synth.v
+SDC_FILE ?= constraints/$(LEVEL).sdc
+PARTITION_BUILD ?= build/icm_slice
+MAX_ROUTING_LAYER = $(MAX_ROUTING_LAYER_$(LEVEL))
+
+ifeq ($(LEVEL),icm_quadrant)
+  FLOORPLAN_SCRIPT = flow/scripts/floorplan_top.py
+  PDN_SCRIPT = flow/scripts/pdn_top.tcl
+  EXTRA_LEFS = $(PARTITION_BUILD)/icm_slice.lef
+  EXTRA_SLOW_LIBS = $(PARTITION_BUILD)/icm_slice_slow.lib
+  PARTITION_VIEWS = $(EXTRA_LEFS) $(EXTRA_SLOW_LIBS)
+else
+  FLOORPLAN_SCRIPT = flow/scripts/floorplan.py
+  PDN_SCRIPT = flow/scripts/pdn.tcl
+  EXTRA_LEFS =
+  EXTRA_SLOW_LIBS =
+  PARTITION_VIEWS =
+endif
+
+export LEVEL BUILD THREADS NETLIST SDC_FILE
+export TECH_LEF SC_LEFS MACRO_LEFS EXTRA_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS EXTRA_SLOW_LIBS RC_TCL TRACKS_TCL
+export SITE TAP_CELL DONT_USE CORE_UTILIZATION DIE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO TAP_DISTANCE PIN_LAYER
+export TOP_MARGIN TOP_CHANNEL SPINE_WIDTH PARTITION_BUILD
+export PLACE_DENSITY PAD_GLOBAL PAD_DETAIL SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON = openroad -no_init -no_splash -threads $(THREADS) -python -exit
+STAGE = $(PYTHON) flow/scripts/stage.py --dir $(BUILD)
+KIT_VARS = LEVEL THREADS TECH_LEF SC_LEFS MACRO_LEFS EXTRA_LEFS SLOW_LIBS EXTRA_SLOW_LIBS RC_TCL DONT_USE
+TIMED = flow/scripts/open.tcl flow/scripts/report.tcl $(SDC_FILE) $(PARTITION_VIEWS)
+
+.PHONY: floorplan pdn scan gpl resize dpl place abstract partition_views images
+.PHONY: ci ci_checks ci_checks_bad early floorplan_check floorplan_check_bad
+
+# FLOORPLAN
+floorplan: $(NETLIST) $(if $(PARTITION_VIEWS),partition_views)
+	@mkdir -p $(BUILD)
+	@$(STAGE) --name 2_floorplan --outputs 2_floorplan.odb \
+	  --inputs $(FLOORPLAN_SCRIPT) $(NETLIST) $(PARTITION_VIEWS) \
+	  --vars $(KIT_VARS) SITE TAP_CELL CORE_UTILIZATION DIE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO TAP_DISTANCE \
+	    PIN_LAYER TRACKS_TCL TOP_MARGIN TOP_CHANNEL SPINE_WIDTH \
+	  -- $(OPENROAD_PYTHON) $(FLOORPLAN_SCRIPT)
+
+# POWER GRID
+pdn: floorplan
+ifeq ($(LEVEL),icm_quadrant)
+	@$(STAGE) --name 3_1_pdn --outputs 3_1_pdn.odb \
+	  --inputs $(PDN_SCRIPT) $(BUILD)/2_floorplan.odb --vars $(KIT_VARS) \
+	  -- $(OPENROAD) $(PDN_SCRIPT)
+	@$(STAGE) --name 3_pdn --outputs 3_pdn.odb power_sources.toml \
+	  --inputs flow/scripts/bumps.py $(BUILD)/3_1_pdn.odb \
+	  -- $(OPENROAD_PYTHON) flow/scripts/bumps.py
+else
+	@$(STAGE) --name 3_pdn --outputs 3_pdn.odb \
+	  --inputs $(PDN_SCRIPT) $(BUILD)/2_floorplan.odb --vars $(KIT_VARS) \
+	  -- $(OPENROAD) $(PDN_SCRIPT)
+endif
+
+# SCAN FLOPS
+scan: pdn
+	@$(STAGE) --name 4_scan --outputs 4_scan.odb \
+	  --inputs flow/scripts/scan_replace.py $(BUILD)/3_pdn.odb --vars $(KIT_VARS) \
+	  -- $(OPENROAD_PYTHON) flow/scripts/scan_replace.py
+
+# GLOBAL PLACEMENT AND CHAINS
+gpl: scan
+	@$(STAGE) --name 5_1_gpl --outputs 5_1_gpl.odb \
+	  --inputs flow/scripts/global_place.tcl $(TIMED) $(BUILD)/4_scan.odb \
+	  --vars $(KIT_VARS) PLACE_DENSITY PAD_GLOBAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  -- $(OPENROAD) flow/scripts/global_place.tcl
+	@$(STAGE) --name 5_gpl --outputs 5_gpl.odb scan_chains.txt \
+	  --inputs flow/scripts/scan_stitch.py $(BUILD)/5_1_gpl.odb --vars $(KIT_VARS) SCAN_CHAINS \
+	  -- $(OPENROAD_PYTHON) flow/scripts/scan_stitch.py
+
+# REPAIR
+resize: gpl
+	@$(STAGE) --name 6_1_resize --outputs 6_1_resize.odb \
+	  --inputs flow/scripts/resize.tcl $(TIMED) $(BUILD)/5_gpl.odb \
+	  --vars $(KIT_VARS) SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  -- $(OPENROAD) flow/scripts/resize.tcl
+
+# DETAILED PLACEMENT
+dpl: resize
+	@$(STAGE) --name 6_dpl --outputs 6_dpl.odb \
+	  --inputs flow/scripts/detail_place.tcl $(TIMED) $(BUILD)/6_1_resize.odb \
+	  --vars $(KIT_VARS) PAD_DETAIL \
+	  -- $(OPENROAD) flow/scripts/detail_place.tcl
+
+place: dpl
+
+# PARTITION VIEWS FOR THE TOP
+# One session for each corner, because a session with several corners loaded
+# writes the slow clock-to-output into every view.
+abstract: dpl
+	@$(STAGE) --name 7_abstract_slow --outputs $(LEVEL).lef $(LEVEL)_slow.lib \
+	  --inputs flow/scripts/abstract.tcl flow/scripts/open.tcl $(SDC_FILE) $(BUILD)/6_dpl.odb --vars $(KIT_VARS) \
+	  -- env VIEW_CORNER=slow $(OPENROAD) flow/scripts/abstract.tcl
+	@$(STAGE) --name 7_abstract_fast --outputs $(LEVEL)_fast.lib \
+	  --inputs flow/scripts/abstract.tcl flow/scripts/open.tcl $(SDC_FILE) $(BUILD)/6_dpl.odb --vars $(KIT_VARS) FAST_LIBS \
+	  -- env VIEW_CORNER=fast $(OPENROAD) flow/scripts/abstract.tcl
+
+# The top always asks the partition for its views, and the partition's stages
+# decide by content whether anything needs doing.
+partition_views:
+	$(MAKE) --no-print-directory LEVEL=icm_slice BUILD=$(PARTITION_BUILD) NETLIST=$(PARTITION_BUILD)/1_synth.v \
+	  SDC_FILE=constraints/icm_slice.sdc abstract
+
+# PICTURES
+PICTURE_STAGE ?= 6_dpl
+export PICTURE_STAGE
+images: dpl
+	@$(STAGE) --name 8_def --outputs $(PICTURE_STAGE).def \
+	  --inputs flow/scripts/write_def.tcl $(BUILD)/$(PICTURE_STAGE).odb --vars PICTURE_STAGE \
+	  -- $(OPENROAD) flow/scripts/write_def.tcl
+	@$(STAGE) --name 8_images --outputs $(LEVEL)_placed.png \
+	  --inputs flow/scripts/images.py $(BUILD)/$(PICTURE_STAGE).def --vars $(KIT_VARS) PICTURE_STAGE \
+	  -- klayout -b -r flow/scripts/images.py
+	@mkdir -p runs
+	cp $(BUILD)/$(LEVEL)_placed.png runs/$(LEVEL)_placed.png
+
+# CONTINUOUS INTEGRATION
+ci: gpl
+	$(MAKE) ci_checks ci_checks_bad floorplan_check floorplan_check_bad early
+
+ci_checks:
+	$(OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | tee $(BUILD)/logs/ci_checks.log
+	$(PYTHON) flow/scripts/ci_verdict.py $(BUILD)/logs/ci_checks.log
+
+# The same checks must fail on constraints that name a port that does not exist.
+ci_checks_bad:
+	if $(MAKE) --no-print-directory ci_checks SDC_FILE=tests/cases/unmatched_port.sdc > $(BUILD)/logs/ci_checks_bad.log 2>&1; \
+	  then echo "the checks passed an unmatched constraint"; exit 1; fi
+	grep "CI FAIL sdc: .*desc_vaild" $(BUILD)/logs/ci_checks_bad.log
+
+floorplan_check:
+	$(OPENROAD_PYTHON) tests/floorplan_check.py $(BUILD)
+
+# The check must fail on a damaged copy of the placed partition, with each
+# damage found.
+BAD_CASE = build/flow_scratch/floorplan_bad
+floorplan_check_bad: gpl
+	$(OPENROAD_PYTHON) tests/cases/floorplan_bad.py $(BUILD) $(BAD_CASE)
+	if $(OPENROAD_PYTHON) tests/floorplan_check.py $(BAD_CASE) 5_gpl.odb $(BAD_CASE)/config.mk > $(BAD_CASE)/check.log 2>&1; \
+	  then echo "floorplan check passed a bad floorplan"; exit 1; fi
+	cat $(BAD_CASE)/check.log | grep -E "^FAIL|floorplan check"
+	for finding in "is R90" "not flush with the north" "desc_data.5. is not on the west edge" "chain .* breaks" \
+	  "MAX_ROUTING_LAYER_icm_slice is 'M7'"; do \
+	  grep -q "$$finding" $(BAD_CASE)/check.log || { echo "floorplan check missed: $$finding"; exit 1; }; done
+
+early: gpl
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/5_gpl.odb

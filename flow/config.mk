@@ -1,0 +1,52 @@
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_LIST ?= R L SL
+
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS = $(LIB_DIR)/fakeregfile_64x64.lib
+
+corner_libs = $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+SLOW_LIBS = $(call corner_libs,SS) $(MACRO_LIBS)
+FAST_LIBS = $(call corner_libs,FF) $(MACRO_LIBS)
+TYPICAL_LIBS = $(call corner_libs,TT) $(MACRO_LIBS)
+RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+SITE = asap7sc7p5t
+TAP_CELL = TAPCELL_ASAP7_75t_R
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*x*DC*
+
+# FLOORPLAN
+CORE_UTILIZATION = 0.54
+DIE_ASPECT = 1.386
+CORE_MARGIN_X = 1.08
+CORE_MARGIN_Y = 2.16
+MACRO_HALO = 1.08
+TAP_DISTANCE = 30
+PIN_LAYER = M4
+
+# TOP FLOORPLAN
+TOP_MARGIN = 4.32
+TOP_CHANNEL = 9.72
+SPINE_WIDTH = 69.984
+
+# PLACEMENT
+PLACE_DENSITY = 0.62
+PAD_GLOBAL = 1
+PAD_DETAIL = 0
+SETUP_MARGIN = 0.0
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER_icm_slice = M6
+MAX_ROUTING_LAYER_icm_quadrant = M7
+
+# SCAN
+SCAN_CHAINS = 4

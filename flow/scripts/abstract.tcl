@@ -1,0 +1,20 @@
+# The view has no driving cell on its inputs, because write_timing_model would
+# otherwise count the clock port's driver into every arc and show the top more
+# hold than flat timing does.
+set ::env(SDC_DRIVING_CELL) 0
+set corner $::env(VIEW_CORNER)
+set libs [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner]
+
+read_db $::env(BUILD)/6_dpl.odb
+suppress_message STA 1212
+foreach lib $libs {
+  read_liberty $lib
+}
+read_sdc $::env(SDC_FILE)
+source $::env(RC_TCL)
+
+estimate_parasitics -placement
+write_timing_model -library_name $::env(LEVEL)_$corner $::env(BUILD)/$::env(LEVEL)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD)/$::env(LEVEL).lef
+}
