@@ -5,6 +5,7 @@ PYTHON ?= python3
 
 include flow/config.mk
 -include flow/synth.mk
+include tests/test.mk
 
 BUILD ?= build/$(LEVEL)
 NETLIST ?= $(BUILD)/1_synth.v
@@ -107,6 +108,9 @@ abstract: dpl
 	@$(STAGE) --name 7_abstract_fast --outputs $(LEVEL)_fast.lib \
 	  --inputs flow/scripts/abstract.tcl flow/scripts/open.tcl $(SDC_FILE) $(BUILD)/6_dpl.odb --vars $(KIT_VARS) FAST_LIBS \
 	  -- env VIEW_CORNER=fast $(OPENROAD) flow/scripts/abstract.tcl
+	@$(STAGE) --name 7_abstract_typical --outputs $(LEVEL)_typical.lib \
+	  --inputs flow/scripts/abstract.tcl flow/scripts/open.tcl $(SDC_FILE) $(BUILD)/6_dpl.odb --vars $(KIT_VARS) TYPICAL_LIBS \
+	  -- env VIEW_CORNER=typical $(OPENROAD) flow/scripts/abstract.tcl
 
 # The top always asks the partition for its views, and the partition's stages
 # decide by content whether anything needs doing.

@@ -23,3 +23,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after global placement"
+
+[[macro]]
+name = "icm_slice"
+lef = "build/icm_slice/icm_slice.lef"
+gds = "build/icm_slice/final.gds"
+lib = { slow = "build/icm_slice/icm_slice_slow.lib", typical = "build/icm_slice/icm_slice_typical.lib", fast = "build/icm_slice/icm_slice_fast.lib" }

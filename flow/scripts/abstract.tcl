@@ -3,7 +3,7 @@
 # hold than flat timing does.
 set ::env(SDC_DRIVING_CELL) 0
 set corner $::env(VIEW_CORNER)
-set libs [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner]
+set libs [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] $corner]
 
 read_db $::env(BUILD)/6_dpl.odb
 suppress_message STA 1212

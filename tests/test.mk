@@ -1,0 +1,26 @@
+# TESTS
+# make test is what CI runs: the model, the bench and its mutants at both levels through sign-off, then the
+# partition's flow through global placement with its checks, and the early sign-off run of each level.
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: test model-test bench-test early-top
+
+model-test:
+	$(PYTHON) -m unittest discover -s tests
+	$(PYTHON) model/gen_cases.py --check
+
+bench-test:
+	$(SIGNOFF) run signoff/icm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/icm_slice.bench
+	$(SIGNOFF) run signoff/icm_quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/icm_quadrant.bench
+
+# The top is not placed in CI, so its early run reads the synthesized netlist, with the placed partition's views.
+early-top: build/icm_quadrant/1_synth.v
+	$(MAKE) --no-print-directory LEVEL=icm_slice abstract
+	$(SIGNOFF) run signoff/icm_quadrant.toml --early build/icm_quadrant/1_synth.v
+
+test: model-test bench-test
+	$(MAKE) --no-print-directory LEVEL=icm_slice ci
+	$(MAKE) --no-print-directory early-top
