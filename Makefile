@@ -18,12 +18,14 @@ ifeq ($(LEVEL),icm_quadrant)
   PDN_SCRIPT = flow/scripts/pdn_top.tcl
   EXTRA_LEFS = $(PARTITION_BUILD)/icm_slice.lef
   EXTRA_SLOW_LIBS = $(PARTITION_BUILD)/icm_slice_slow.lib
+  EXTRA_FAST_LIBS = $(PARTITION_BUILD)/icm_slice_fast.lib
   PARTITION_VIEWS = $(EXTRA_LEFS) $(EXTRA_SLOW_LIBS)
 else
   FLOORPLAN_SCRIPT = flow/scripts/floorplan.py
   PDN_SCRIPT = flow/scripts/pdn.tcl
   EXTRA_LEFS =
   EXTRA_SLOW_LIBS =
+  EXTRA_FAST_LIBS =
   PARTITION_VIEWS =
 endif
 
@@ -32,6 +34,8 @@ export TECH_LEF SC_LEFS MACRO_LEFS EXTRA_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS E
 export SITE TAP_CELL DONT_USE CORE_UTILIZATION DIE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO TAP_DISTANCE PIN_LAYER
 export TOP_MARGIN TOP_CHANNEL SPINE_WIDTH PARTITION_BUILD
 export PLACE_DENSITY PAD_GLOBAL PAD_DETAIL SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
+export EXTRA_FAST_LIBS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SETUP_MARGIN HOLD_MARGIN
+export GRT_ADJUSTMENT GRT_SETUP_MARGIN ANTENNA_ITERATIONS ROUTE_THREADS
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -no_init -no_splash -threads $(THREADS) -python -exit
@@ -39,7 +43,7 @@ STAGE = $(PYTHON) flow/scripts/stage.py --dir $(BUILD)
 KIT_VARS = LEVEL THREADS TECH_LEF SC_LEFS MACRO_LEFS EXTRA_LEFS SLOW_LIBS EXTRA_SLOW_LIBS RC_TCL DONT_USE
 TIMED = flow/scripts/open.tcl flow/scripts/report.tcl $(SDC_FILE) $(PARTITION_VIEWS)
 
-.PHONY: floorplan pdn scan gpl resize dpl place abstract partition_views images
+.PHONY: floorplan pdn scan gpl resize dpl place cts grt route partition_views images
 .PHONY: ci ci_checks ci_checks_bad early floorplan_check floorplan_check_bad
 
 # FLOORPLAN
@@ -97,6 +101,29 @@ dpl: resize
 	  -- $(OPENROAD) flow/scripts/detail_place.tcl
 
 place: dpl
+
+# CLOCK TREE
+CORNER_KIT_VARS = $(KIT_VARS) FAST_LIBS EXTRA_FAST_LIBS CLOCK_WIRE_LAYER
+cts: dpl
+	@$(STAGE) --name 7_1_cts --outputs 7_1_cts.odb \
+	  --inputs flow/scripts/clock_tree.tcl $(TIMED) $(BUILD)/6_dpl.odb \
+	  --vars $(KIT_VARS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS PAD_DETAIL \
+	  -- $(OPENROAD) flow/scripts/clock_tree.tcl
+	@$(STAGE) --name 7_cts --outputs 7_cts.odb \
+	  --inputs flow/scripts/cts_repair.tcl flow/scripts/open_corners.tcl flow/scripts/report_corners.tcl \
+	    $(SDC_FILE) $(PARTITION_VIEWS) $(EXTRA_FAST_LIBS) $(BUILD)/7_1_cts.odb \
+	  --vars $(CORNER_KIT_VARS) CTS_SETUP_MARGIN HOLD_MARGIN PAD_DETAIL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  -- $(OPENROAD) flow/scripts/cts_repair.tcl
+
+# GLOBAL ROUTE
+CORNER_INPUTS = flow/scripts/open_corners.tcl flow/scripts/report_corners.tcl $(SDC_FILE) $(PARTITION_VIEWS) \
+  $(EXTRA_FAST_LIBS)
+grt: cts
+	@$(STAGE) --name 8_grt --outputs 8_grt.odb route.guide \
+	  --inputs flow/scripts/global_route.tcl $(CORNER_INPUTS) $(BUILD)/7_cts.odb \
+	  --vars $(CORNER_KIT_VARS) GRT_ADJUSTMENT GRT_SETUP_MARGIN HOLD_MARGIN ANTENNA_ITERATIONS PAD_DETAIL \
+	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  -- $(OPENROAD) flow/scripts/global_route.tcl
 
 # PARTITION VIEWS FOR THE TOP
 # One session for each corner, because a session with several corners loaded

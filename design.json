@@ -66,7 +66,8 @@
   "spec": "doc/interface.rst",
   "model": "model/icm_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "icm_slice"
   ],
   "platform": "asap7",
   "flow": {

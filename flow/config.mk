@@ -50,3 +50,18 @@ MAX_ROUTING_LAYER_icm_quadrant = M7
 
 # SCAN
 SCAN_CHAINS = 4
+
+# CLOCK TREE
+# Hold margin is on top of the SDC's uncertainty, for the step from estimated
+# to extracted parasitics.
+CLOCK_WIRE_LAYER = M5
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_SETUP_MARGIN = 10
+HOLD_MARGIN = 5
+
+# ROUTING
+GRT_ADJUSTMENT = 0.25
+GRT_SETUP_MARGIN = 0
+ANTENNA_ITERATIONS = 3
+ROUTE_THREADS = 8

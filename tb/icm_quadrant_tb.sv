@@ -153,7 +153,17 @@ module icm_quadrant_tb;
   int borrowed_data_sum   [8];
   int messages_granted;
   int messages_denied;
+  int messages_shadowed;
+  bit debug_on = 0;
   int max_uncontended_latency;
+
+  // Error counts expected after the sweeps
+  int expected_corrected;
+  int expected_uncorrectable;
+  int expected_saturated;
+  int expected_lost;
+  int expected_lost_header;
+  int expected_lost_data;
 
   // EGRESS MODEL
   bit egress_on;
@@ -567,6 +577,8 @@ module icm_quadrant_tb;
       if (busiest <= 1 && latency > max_uncontended_latency)
         max_uncontended_latency = latency;
     end
+    if (debug_on && q == 0)
+      note($sformatf("DEBUG grant port %0d data %h offer %0d transfer %0d grant %0d mask %b", q, d.data, d.offer_cycle, d.transfer_cycle, cycle, mask));
     tag_grant_cycle[d.tag] = cycle;
     tag_grant_mask[d.tag] = int'(mask);
     tag_transfer_cycle[d.tag] = d.transfer_cycle;
@@ -585,6 +597,8 @@ module icm_quadrant_tb;
       foreach (denied_keys[i])
         if (denied_keys[i] == key)
           shadowed = 1'b1;
+      if (shadowed)
+        messages_shadowed++;
       if (mask[k] && shadowed)
         fail($sformatf("port %0d slot %0d: message to egress %0d channel %0d granted inside a denial shadow", q, k,
                        egress, channel));
@@ -1366,6 +1380,121 @@ module icm_quadrant_tb;
     check_touched(8'hFF);
   endtask
 
+  // RETURNS FROM EVERY EGRESS PORT
+  // Each ingress port takes one return at a time from every egress port in turn, so each arbiter sees a lone request
+  // from all 32 positions. Channel 6 holds one header credit. The debit transferred two cycles after the return is
+  // checked seven cycles after it, so it must see the returned credit.
+  task automatic lone_returns();
+    int rets [8];
+    int push;
+    for (int q = 0; q < 8; q++)
+      for (int j = 0; j < 8; j++)
+        void'(send_desc(q, {message(4 * j + 3, 6, 1, 0), message(4 * j + 2, 6, 1, 0), message(4 * j + 1, 6, 1, 0),
+                            message(4 * j, 6, 1, 0)}, 15));
+    drain();
+    for (int s = 0; s < 32; s++) begin
+      push = cycle;
+      for (int q = 0; q < 8; q++)
+        rets[q] = send_ret((s + 4 * q) % 32, credit_return(q, 6, 1, 0));
+      wait_cycles(2);
+      for (int q = 0; q < 8; q++) begin
+        if (!ret_transfer_cycle.exists(rets[q]) || ret_transfer_cycle[rets[q]] != push)
+          fail($sformatf("return from egress %0d to port %0d not taken in the cycle it was offered", (s + 4 * q) % 32,
+                         q));
+        void'(send_desc(q, {48'h0, message((s + 4 * q) % 32, 6, 1, 0)}, 1, 1'b1));
+      end
+      wait_cycles(2);
+    end
+    drain(2000);
+  endtask
+
+  // SHADOW SWEEPS
+  // Channels 5 and 6 hold two and one header credits, so a message for three is denied, while a message for none is
+  // granted unless it is shadowed. The scoreboard judges every message by the cycles in which its descriptor was
+  // first offered and the denials of its pool were granted. Word i of port q in bank b is egress 4((i + q) mod 8) + b,
+  // channel 5 for i < 8 and 6 above; its neighbour on channel 7 is never denied.
+  function automatic logic [15:0] shadow_message(int q, int bank, int word, int header, bit neighbour = 1'b0);
+    int channel;
+    channel = neighbour ? 7 : (word < 8) ? 5 : 6;
+    return message(4 * ((word + q) % 8) + bank, channel, header, 0);
+  endfunction
+
+  function automatic logic [63:0] shadow_descriptor(int q, int bank, int first, int header, bit neighbour = 1'b0);
+    return {shadow_message(q, bank, first + 3, header, neighbour), shadow_message(q, bank, first + 2, header, neighbour),
+            shadow_message(q, bank, first + 1, header, neighbour), shadow_message(q, bank, first, header, neighbour)};
+  endfunction
+
+  task automatic shadow_sweep();
+    int shadowed_before;
+    int other;
+    int tag;
+
+    shadowed_before = messages_shadowed;
+    debug_on = 1;
+    for (int b = 0; b < 4; b++) begin
+      other = (b + 1) % 4;
+
+      // Up to twelve live denials in one bank, looked up by later descriptors inside and outside their shadows
+      for (int q = 0; q < 8; q++) begin
+        void'(send_desc(q, shadow_descriptor(q, b, 0, 3), 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 4, 3), 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 8, 3), 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 8, 0)));
+        void'(send_desc(q, shadow_descriptor(q, b, 4, 0)));
+        void'(send_desc(q, shadow_descriptor(q, b, 0, 0)));
+        void'(send_desc(q, shadow_descriptor(q, b, 8, 0, 1'b1)));
+      end
+      drain();
+      for (int q = 0; q < 8; q++) begin
+        void'(send_desc(q, shadow_descriptor(q, b, 0, 3), 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 4, 3), 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 4, 0)));
+        void'(send_desc(q, shadow_descriptor(q, b, 0, 0)));
+        void'(send_desc(q, shadow_descriptor(q, b, 4, 0, 1'b1)));
+      end
+      drain();
+      for (int q = 0; q < 8; q++) begin
+        void'(send_desc(q, shadow_descriptor(q, b, 0, 3), 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 0, 0)));
+        void'(send_desc(q, shadow_descriptor(q, b, 0, 0, 1'b1)));
+        void'(send_desc(q, {shadow_message(q, b, 3, 0), shadow_message(q, other, 2, 0), shadow_message(q, b, 1, 0, 1'b1),
+                            shadow_message(q, b, 0, 0)}));
+      end
+      drain();
+
+      // A denial followed by ten descriptors that leave its bank idle: the shadow must still end at its grant.
+      for (int q = 0; q < 8; q++) begin
+        void'(send_desc(q, {48'h0, shadow_message(q, b, 0, 3)}, 0));
+        for (int i = 0; i < 10; i++)
+          void'(send_desc(q, {48'h0, shadow_message(q, other, i % 4, 0)}, 1));
+      end
+      drain();
+      for (int q = 0; q < 8; q++)
+        void'(send_desc(q, {48'h0, shadow_message(q, b, 0, 0)}, 1));
+      drain();
+
+      // A return to a denied pool inside its shadow window, with a younger descriptor in flight, does not extend
+      // the shadow past the denial's grant (cycle a + 7).
+      for (int q = 0; q < 8; q++)
+        void'(send_desc(q, {48'h0, shadow_message(q, b, 1, 1)}, 1));
+      drain();
+      for (int q = 0; q < 8; q++)
+        void'(send_desc(q, {48'h0, shadow_message(q, b, 1, 3)}, 0, 1'b1));
+      wait_cycles(2);
+      for (int q = 0; q < 8; q++) begin
+        void'(send_desc(q, {48'h0, shadow_message(q, other, 1, 0)}, 1, 1'b1));
+        void'(send_ret(4 * ((1 + q) % 8) + b, credit_return(q, 5, 1, 0)));
+      end
+      wait_cycles(6);
+      for (int q = 0; q < 8; q++)
+        void'(send_desc(q, {48'h0, shadow_message(q, b, 1, 0)}, 1, 1'b1));
+      drain();
+    end
+    note($sformatf("shadow sweep: %0d messages shadowed", messages_shadowed - shadowed_before));
+    if (messages_shadowed - shadowed_before < 8 * 4 * 12)
+      fail("shadow sweep shadowed fewer messages than it was built for");
+  endtask
+
   // TEST: LATENCY
   task automatic test_latency();
     int tag;
@@ -1380,6 +1509,10 @@ module icm_quadrant_tb;
     plan_sizes(100, 1000, 0, 0);
     plan_ded_header[PROBE_CHANNEL] = 1;
     plan_ded_data[PROBE_CHANNEL] = 0;
+    plan_ded_header[5] = 2;
+    plan_ded_data[5] = 0;
+    plan_ded_header[6] = 1;
+    plan_ded_data[6] = 0;
     bring_up();
     scoreboard_on = 1'b1;
 
@@ -1447,6 +1580,9 @@ module icm_quadrant_tb;
     $display("FIGURE return_latency_cycles %0d", worst_return);
     if (worst_return > 10)
       fail($sformatf("return latency %0d cycles, bound 10", worst_return));
+
+    lone_returns();
+    shadow_sweep();
     expect_counters(0, 0, 0, 0, 0, 0);
   endtask
 
@@ -1544,6 +1680,8 @@ module icm_quadrant_tb;
     logic [31:0] data;
 
     plan_sizes(20, 200, 0, 0);
+    plan_ded_header[7] = 4095;
+    plan_ded_data[7] = 65535;
     bring_up();
     scoreboard_on = 1'b0;
     expect_counters(0, 0, 0, 0, 0, 0);
@@ -1612,6 +1750,263 @@ module icm_quadrant_tb;
     drain();
     window_expect(7, 5, 4, 17, 0, 169, 0);
     expect_counters(4, 7, 0, 2, 3, 9);
+
+    expected_corrected = 4;
+    expected_uncorrectable = 7;
+    expected_saturated = 0;
+    expected_lost = 2;
+    expected_lost_header = 3;
+    expected_lost_data = 9;
+    ecc_single_bit_walk();
+    ecc_double_bit_sweep();
+    ecc_saturation_sweep();
+    ecc_invert_under_traffic();
+  endtask
+
+  // ERROR SWEEPS
+  // Words of the sweeps, one per port and bank for each purpose. A word of bank b has an egress port 4k + b.
+  function automatic int sweep_egress(int group, int bank);
+    return 4 * (group % 8) + bank;
+  endfunction
+
+  task automatic expect_tracked_counters();
+    note($sformatf("DEBUG expect %0d %0d %0d %0d", expected_corrected, expected_uncorrectable, expected_saturated, expected_lost));
+    expect_counters(expected_corrected, expected_uncorrectable, expected_saturated, expected_lost, expected_lost_header,
+                    expected_lost_data);
+  endtask
+
+  // Descriptors on the ports in port_mask, all transferred in one cycle, each with count[q] messages to the words
+  // of banks 0 up (egress sweep_egress(q + shift, b), channel).
+  task automatic burst(logic [7:0] port_mask, int count [8], int shift, int channel, int header, int data,
+                       bit granted);
+    logic [63:0] descriptor;
+    for (int q = 0; q < 8; q++) begin
+      if (!port_mask[q])
+        continue;
+      descriptor = '0;
+      for (int b = 0; b < count[q]; b++)
+        descriptor[16 * (3 - b) +: 16] = message(sweep_egress(q + shift, b), channel, header, data);
+      void'(send_desc(q, descriptor, granted ? int'({4'b0, descriptor[63], descriptor[47], descriptor[31],
+                                                      descriptor[15]}) : 0, 1'b1));
+    end
+    drain();
+  endtask
+
+  // Single-bit errors walked over all 64 codeword bits of one word (channel 5) in every bank. Each invert takes
+  // the word as a read does, so it corrects the error that the previous invert left, and answers ERROR if the
+  // correction fails.
+  task automatic ecc_single_bit_walk();
+    int ids [$];
+    int first;
+    int count [8];
+    bit error;
+    logic [31:0] data;
+
+    for (int q = 0; q < 8; q++) begin
+      for (int b = 0; b < 4; b++) begin
+        reg_write(ADDR_WINDOW_ADDRESS, window_address(q, sweep_egress(q, b), 5));
+        ids.delete();
+        first = 9 * (4 * q + b);
+        for (int j = 0; j < 64; j++)
+          ids.push_back(ahb_push(1'b1, ADDR_WINDOW_INVERT, invert_bits((first + 37 * j) % 64, 1'b1, 0, 1'b0)));
+        foreach (ids[i]) begin
+          ahb_wait(ids[i], error, data);
+          if (error)
+            fail($sformatf("port %0d bank %0d: invert of bit %0d answered ERROR after a single-bit error in bit %0d",
+                           q, b, (first + 37 * i) % 64, (first + 37 * (i - 1)) % 64));
+        end
+        expected_corrected += 63;
+      end
+    end
+    expect_tracked_counters();
+
+    // The last error of every word is corrected by debits of all 32 banks in one cycle.
+    for (int q = 0; q < 8; q++)
+      count[q] = 4;
+    burst(8'hFF, count, 0, 5, 1, 1, 1'b1);
+    expected_corrected += 32;
+    expect_tracked_counters();
+    for (int q = 0; q < 8; q += 3)
+      window_expect(q, sweep_egress(q, 1), 5, 19, 0, 199, 0);
+
+    // Then 15 in one cycle
+    for (int q = 0; q < 4; q++) begin
+      for (int b = 0; b < ((q == 3) ? 3 : 4); b++) begin
+        reg_write(ADDR_WINDOW_ADDRESS, window_address(q, sweep_egress(q, b), 5));
+        reg_write(ADDR_WINDOW_INVERT, invert_bits((11 * q + 5 * b) % 64, 1'b1, 0, 1'b0));
+      end
+    end
+    for (int q = 0; q < 8; q++)
+      count[q] = (q < 3) ? 4 : (q == 3) ? 3 : 0;
+    burst(8'h0F, count, 0, 5, 0, 2, 1'b1);
+    expected_corrected += 15;
+    expect_tracked_counters();
+  endtask
+
+  // Double-bit errors in one word (channel 6) of every bank, met by debits in bursts, by debits and returns at every
+  // forwarding distance, and by returns of varied amounts that are lost.
+  task automatic ecc_double_bit_sweep();
+    int bit_a;
+    int bit_b;
+    int count [8];
+    int header;
+    int data;
+    logic [7:0] mask;
+
+    for (int q = 0; q < 8; q++) begin
+      for (int b = 0; b < 4; b++) begin
+        bit_a = (7 * (4 * q + b) + 1) % 64;
+        bit_b = (bit_a + 1 + 11 * b + 3 * q) % 64;
+        reg_write(ADDR_WINDOW_ADDRESS, window_address(q, sweep_egress(q, b), 6));
+        reg_write(ADDR_WINDOW_INVERT, invert_bits(bit_a, 1'b1, bit_b, 1'b1));
+      end
+    end
+    expect_tracked_counters();
+
+    // Bursts of 32, 15, 16 and 8 uncorrectable words read in one cycle
+    for (int round = 0; round < 4; round++) begin
+      mask = 8'h00;
+      for (int q = 0; q < 8; q++) begin
+        case (round)
+          0: count[q] = 4;
+          1: count[q] = (q < 3) ? 4 : (q == 3) ? 3 : 0;
+          2: count[q] = (q >= 4) ? 4 : 0;
+          default: count[q] = 1;
+        endcase
+        mask[q] = (count[q] != 0);
+        expected_uncorrectable += count[q];
+      end
+      burst(mask, count, 0, 6, 1, 1, 1'b0);
+      expect_tracked_counters();
+    end
+
+    // Forwarding at distances 1 to 4 in every bank, with a return among the debits: only the first op reads the
+    // SRAM, and every later one forwards the poisoned result.
+    for (int b = 0; b < 4; b++) begin
+      for (int q = 0; q < 8; q++)
+        void'(send_desc(q, {32'h0, message(sweep_egress(q, b), 6, 1, 1), message(sweep_egress(q, b), 6, 1, 1)}, 0,
+                        1'b1));
+      wait_cycles(3);
+      for (int q = 0; q < 8; q++)
+        void'(send_desc(q, {48'h0, message(sweep_egress(q, b), 6, 2, 3)}, 0, 1'b1));
+      wait_cycles(3);
+      for (int q = 0; q < 8; q++)
+        void'(send_desc(q, {48'h0, message(sweep_egress(q, b), 6, 0, 0)}, 0, 1'b1));
+      wait_cycles(4);
+      for (int q = 0; q < 8; q++)
+        void'(send_desc(q, {48'h0, message(sweep_egress(q, b), 6, 3, 31)}, 0, 1'b1));
+      wait_cycles(3);
+      for (int q = 0; q < 8; q++)
+        void'(send_ret(sweep_egress(q, b), credit_return(q, 6, q + 1, 16 * b + q)));
+      drain();
+      expected_uncorrectable += 8;
+      for (int q = 0; q < 8; q++) begin
+        expected_lost++;
+        expected_lost_header += q + 1;
+        expected_lost_data += 16 * b + q;
+      end
+      expect_tracked_counters();
+    end
+
+    // Lost returns with alternating bit patterns, eight ports in each cycle. The three returns to a word come in
+    // successive cycles, so only the first reads the SRAM.
+    for (int b = 0; b < 4; b++) begin
+      expected_uncorrectable += 8;
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        for (int q = 0; q < 8; q++) begin
+          case ((pattern + q) % 3)
+            0: header = 31;
+            1: header = 21;
+            default: header = 10;
+          endcase
+          case ((pattern + 2 * q + b) % 3)
+            0: data = 1023;
+            1: data = 341;
+            default: data = 682;
+          endcase
+          void'(send_ret(sweep_egress(q, b), credit_return(q, 6, header, data)));
+          expected_lost++;
+          expected_lost_header += header;
+          expected_lost_data += data;
+        end
+      end
+    end
+    drain();
+    expect_tracked_counters();
+    for (int q = 0; q < 8; q += 5) begin
+      reg_write(ADDR_WINDOW_ADDRESS, window_address(q, sweep_egress(q, 3 - q % 4), 6));
+      reg_read(ADDR_WINDOW_DATA, data, 1'b1);
+      expected_uncorrectable++;
+    end
+    expect_tracked_counters();
+  endtask
+
+  // Words of channel 7 start at the largest counts. Debits near the maximum raise no event, and returns from all 32
+  // egress ports at once saturate every bank, eight ports in each cycle.
+  task automatic ecc_saturation_sweep();
+    int count [8];
+    for (int q = 0; q < 8; q++)
+      count[q] = 4;
+    burst(8'hFF, count, 1, 7, 3, 31, 1'b1);
+    expect_tracked_counters();
+    for (int b = 0; b < 4; b++)
+      for (int q = 0; q < 8; q++)
+        void'(send_ret(sweep_egress(q + 1, b), credit_return(q, 7, 31 - b, 1023 - q)));
+    drain();
+    expected_saturated += 32;
+    expect_tracked_counters();
+    for (int q = 0; q < 8; q += 7)
+      window_expect(q, sweep_egress(q + 1, 2), 7, 4095, 0, 65535, 0);
+  endtask
+
+  // Double-bit invert of a word (channel 4) while its port debits it every other cycle, in every bank. A debit
+  // transferred after the invert has completed is checked after it, so it must be denied. The word's last return
+  // goes just before, so that it is the word the port's return pins last carried.
+  task automatic ecc_invert_under_traffic();
+    int tags [8][$];
+    int done [8];
+    int id;
+    int after;
+    bit error;
+    logic [31:0] data;
+
+    for (int b = 0; b < 4; b++) begin
+      for (int q = 0; q < 8; q++)
+        void'(send_ret(sweep_egress(q + 3, b), credit_return(q, 4, 1, 2)));
+      drain();
+      for (int q = 0; q < 8; q++) begin
+        tags[q].delete();
+        for (int i = 0; i < 72; i++)
+          tags[q].push_back(send_desc(q, {48'h0, message(sweep_egress(q + 3, b), 4, 0, 0)}));
+      end
+      for (int q = 0; q < 8; q++) begin
+        reg_write(ADDR_WINDOW_ADDRESS, window_address(q, sweep_egress(q + 3, b), 4));
+        id = ahb_push(1'b1, ADDR_WINDOW_INVERT, invert_bits((5 * q + 13 * b) % 64, 1'b1, (5 * q + 13 * b + 29) % 64,
+                                                            1'b1));
+        ahb_wait(id, error, data);
+        if (error)
+          fail($sformatf("port %0d bank %0d: invert of a clean word answered ERROR", q, b));
+        done[q] = ahb_finish[id];
+      end
+      drain();
+      for (int q = 0; q < 8; q++) begin
+        after = 0;
+        foreach (tags[q][i]) begin
+          if (tag_transfer_cycle[tags[q][i]] <= done[q])
+            continue;
+          after++;
+          if (tag_grant_mask[tags[q][i]] != 0)
+            fail($sformatf("port %0d bank %0d: debit transferred %0d cycles after a double-bit invert was granted", q,
+                           b, tag_transfer_cycle[tags[q][i]] - done[q]));
+        end
+        if (after == 0)
+          fail($sformatf("port %0d bank %0d: no debit followed the invert", q, b));
+        reg_write(ADDR_WINDOW_ADDRESS, window_address(q, sweep_egress(q + 3, b), 4));
+        reg_read(ADDR_WINDOW_HEADER, data, 1'b1);
+      end
+      expected_uncorrectable += 16;
+      expect_tracked_counters();
+    end
   endtask
 
   // TEST: RESET AND INITIALIZATION
@@ -2152,6 +2547,7 @@ module icm_quadrant_tb;
     scoreboard_on = 1'b0;
     messages_granted = 0;
     messages_denied = 0;
+    messages_shadowed = 0;
     max_uncontended_latency = 0;
     egress_on = 1'b0;
     egress_paused = 1'b0;
