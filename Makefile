@@ -6,6 +6,7 @@ PYTHON ?= python3
 include flow/config.mk
 -include flow/synth.mk
 include tests/test.mk
+include tests/checks.mk
 
 BUILD ?= build/$(LEVEL)
 NETLIST ?= $(BUILD)/1_synth.v
@@ -19,6 +20,7 @@ ifeq ($(LEVEL),icm_quadrant)
   EXTRA_LEFS = $(PARTITION_BUILD)/icm_slice.lef
   EXTRA_SLOW_LIBS = $(PARTITION_BUILD)/icm_slice_slow.lib
   EXTRA_FAST_LIBS = $(PARTITION_BUILD)/icm_slice_fast.lib
+  EXTRA_GDS = $(PARTITION_BUILD)/final.gds
   PARTITION_VIEWS = $(EXTRA_LEFS) $(EXTRA_SLOW_LIBS)
 else
   FLOORPLAN_SCRIPT = flow/scripts/floorplan.py
@@ -26,6 +28,7 @@ else
   EXTRA_LEFS =
   EXTRA_SLOW_LIBS =
   EXTRA_FAST_LIBS =
+  EXTRA_GDS =
   PARTITION_VIEWS =
 endif
 
@@ -35,7 +38,8 @@ export SITE TAP_CELL DONT_USE CORE_UTILIZATION DIE_ASPECT CORE_MARGIN_X CORE_MAR
 export TOP_MARGIN TOP_CHANNEL SPINE_WIDTH PARTITION_BUILD
 export PLACE_DENSITY PAD_GLOBAL PAD_DETAIL SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
 export EXTRA_FAST_LIBS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SETUP_MARGIN HOLD_MARGIN
-export GRT_ADJUSTMENT GRT_SETUP_MARGIN ANTENNA_ITERATIONS ROUTE_THREADS
+export GRT_ADJUSTMENT GRT_SETUP_MARGIN ANTENNA_ITERATIONS ROUTE_THREADS ROUTE_ITERATIONS
+export FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS EXTRA_GDS GDS_ALLOW_EMPTY
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -no_init -no_splash -threads $(THREADS) -python -exit
@@ -43,7 +47,7 @@ STAGE = $(PYTHON) flow/scripts/stage.py --dir $(BUILD)
 KIT_VARS = LEVEL THREADS TECH_LEF SC_LEFS MACRO_LEFS EXTRA_LEFS SLOW_LIBS EXTRA_SLOW_LIBS RC_TCL DONT_USE
 TIMED = flow/scripts/open.tcl flow/scripts/report.tcl $(SDC_FILE) $(PARTITION_VIEWS)
 
-.PHONY: floorplan pdn scan gpl resize dpl place cts grt route partition_views images
+.PHONY: floorplan pdn scan gpl resize dpl place cts grt route final gds partition_views images
 .PHONY: ci ci_checks ci_checks_bad early floorplan_check floorplan_check_bad
 
 # FLOORPLAN
@@ -125,18 +129,45 @@ grt: cts
 	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	  -- $(OPENROAD) flow/scripts/global_route.tcl
 
+# DETAILED ROUTE
+ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+route: grt
+	@$(STAGE) --name 9_route --outputs 9_route.odb \
+	  --inputs flow/scripts/detail_route.tcl $(BUILD)/8_grt.odb \
+	  --vars LEVEL ROUTE_THREADS ROUTE_ITERATIONS ANTENNA_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  -- $(ROUTE_OPENROAD) flow/scripts/detail_route.tcl
+
+# FILL, FINAL DATABASE AND PARASITICS
+final: route
+	@$(STAGE) --name 10_final --outputs final.odb final.def final.v \
+	  --inputs flow/scripts/final.tcl $(BUILD)/9_route.odb --vars LEVEL FILL_CELLS \
+	  -- $(OPENROAD) flow/scripts/final.tcl
+	@$(STAGE) --name 10_final_report --outputs $(LEVEL).spef \
+	  --inputs flow/scripts/final_report.tcl $(CORNER_INPUTS) $(BUILD)/final.odb \
+	  --vars $(CORNER_KIT_VARS) RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  -- $(OPENROAD) flow/scripts/final_report.tcl
+
+# GDS
+gds: final
+	@$(STAGE) --name 10_gds --outputs final.gds \
+	  --inputs flow/scripts/stream_gds.py $(BUILD)/final.def $(EXTRA_LEFS) $(EXTRA_GDS) \
+	  --vars LEVEL TECH_LEF SC_LEFS MACRO_LEFS EXTRA_LEFS KLAYOUT_TECH CELL_GDS EXTRA_GDS GDS_ALLOW_EMPTY \
+	  -- klayout -b -r flow/scripts/stream_gds.py
+
 # PARTITION VIEWS FOR THE TOP
 # One session for each corner, because a session with several corners loaded
-# writes the slow clock-to-output into every view.
-abstract: dpl
-	@$(STAGE) --name 7_abstract_slow --outputs $(LEVEL).lef $(LEVEL)_slow.lib \
-	  --inputs flow/scripts/abstract.tcl flow/scripts/open.tcl $(SDC_FILE) $(BUILD)/6_dpl.odb --vars $(KIT_VARS) \
+# writes the slow clock-to-output into every view. The views come from the
+# routed database and its extracted parasitics.
+VIEW_INPUTS = flow/scripts/abstract.tcl $(SDC_FILE) $(BUILD)/final.odb $(BUILD)/$(LEVEL).spef
+abstract: gds
+	@$(STAGE) --name 11_view_slow --outputs $(LEVEL).lef $(LEVEL)_slow.lib \
+	  --inputs $(VIEW_INPUTS) --vars $(KIT_VARS) \
 	  -- env VIEW_CORNER=slow $(OPENROAD) flow/scripts/abstract.tcl
-	@$(STAGE) --name 7_abstract_fast --outputs $(LEVEL)_fast.lib \
-	  --inputs flow/scripts/abstract.tcl flow/scripts/open.tcl $(SDC_FILE) $(BUILD)/6_dpl.odb --vars $(KIT_VARS) FAST_LIBS \
+	@$(STAGE) --name 11_view_fast --outputs $(LEVEL)_fast.lib \
+	  --inputs $(VIEW_INPUTS) --vars $(KIT_VARS) FAST_LIBS \
 	  -- env VIEW_CORNER=fast $(OPENROAD) flow/scripts/abstract.tcl
-	@$(STAGE) --name 7_abstract_typical --outputs $(LEVEL)_typical.lib \
-	  --inputs flow/scripts/abstract.tcl flow/scripts/open.tcl $(SDC_FILE) $(BUILD)/6_dpl.odb --vars $(KIT_VARS) TYPICAL_LIBS \
+	@$(STAGE) --name 11_view_typical --outputs $(LEVEL)_typical.lib \
+	  --inputs $(VIEW_INPUTS) --vars $(KIT_VARS) TYPICAL_LIBS \
 	  -- env VIEW_CORNER=typical $(OPENROAD) flow/scripts/abstract.tcl
 
 # The top always asks the partition for its views, and the partition's stages

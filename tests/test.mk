@@ -22,5 +22,6 @@ early-top: build/icm_quadrant/1_synth.v
 	$(SIGNOFF) run signoff/icm_quadrant.toml --early build/icm_quadrant/1_synth.v
 
 test: model-test bench-test
+	$(MAKE) --no-print-directory fourstate fourstate-bad
 	$(MAKE) --no-print-directory LEVEL=icm_slice ci
 	$(MAKE) --no-print-directory early-top

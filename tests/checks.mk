@@ -1,0 +1,84 @@
+# PROJECT CHECKS
+# Results and verdicts go to build/checks. Each -bad target feeds its check a
+# damaged input made at run time, and fails unless the check finds the damage.
+PYTHON ?= python3
+CHECKS_DIR = build/checks
+CHECK_OPENROAD = openroad -no_init -no_splash -threads 4 -python -exit
+SCAN_STAGE ?= 6_dpl
+CHECK_STAGE ?= 6_dpl
+CHECK_LEVELS = icm_quadrant icm_slice
+
+.PHONY: fourstate fourstate-bad scan-shift scan-shift-bad checks checks-bad
+.PHONY: $(addprefix fourstate-,$(CHECK_LEVELS)) $(addprefix scan-shift-,$(CHECK_LEVELS))
+.PHONY: checks-slvt checks-utilization checks-channels
+
+# FOUR-STATE RESET SIMULATION
+fourstate: $(addprefix fourstate-,$(CHECK_LEVELS))
+
+$(addprefix fourstate-,$(CHECK_LEVELS)): fourstate-%:
+	$(PYTHON) tests/fourstate/run_fourstate.py $*
+
+# The quadrant with the intake's accept register left without reset, and the
+# partition with a return queue's clock gate that stays shut in reset.
+FOURSTATE_BAD = $(CHECKS_DIR)/fourstate_bad
+fourstate-bad:
+	$(PYTHON) tests/cases/fourstate_reset_removed.py intake $(FOURSTATE_BAD)/intake/rtl
+	if $(PYTHON) tests/fourstate/run_fourstate.py icm_quadrant --rtl $(FOURSTATE_BAD)/intake/rtl \
+	  --work $(FOURSTATE_BAD)/intake --out $(FOURSTATE_BAD)/intake/result.txt > $(FOURSTATE_BAD)/intake.log 2>&1; \
+	  then echo "four-state bench passed RTL without the intake's reset"; exit 1; fi
+	grep -m1 "FOURSTATE FAIL cycle [0-9]*: desc_ready = x" $(FOURSTATE_BAD)/intake.log
+	$(PYTHON) tests/cases/fourstate_reset_removed.py gate $(FOURSTATE_BAD)/gate/rtl
+	if $(PYTHON) tests/fourstate/run_fourstate.py icm_slice --rtl $(FOURSTATE_BAD)/gate/rtl \
+	  --work $(FOURSTATE_BAD)/gate --out $(FOURSTATE_BAD)/gate/result.txt > $(FOURSTATE_BAD)/gate.log 2>&1; \
+	  then echo "four-state bench passed a clock gate shut in reset"; exit 1; fi
+	grep -m1 "FOURSTATE FAIL .*u_queue.u_gate.u_gate has an unknown enable" $(FOURSTATE_BAD)/gate.log
+
+# SCAN SHIFT SIMULATION
+scan-shift: $(addprefix scan-shift-,$(CHECK_LEVELS))
+
+$(addprefix scan-shift-,$(CHECK_LEVELS)): scan-shift-%:
+	$(PYTHON) tests/scan/scan_shift.py $* --stage $(SCAN_STAGE)
+
+# The top's netlist with two equally long chains crossed half-way: lengths and
+# inversions stay as listed, the order does not.
+SCAN_BAD = $(CHECKS_DIR)/scan_bad
+scan-shift-bad:
+	mkdir -p $(SCAN_BAD)
+	$(CHECK_OPENROAD) tests/scan/write_netlist.py build/icm_quadrant/$(SCAN_STAGE).odb $(SCAN_BAD)/icm_quadrant.v \
+	  $(SCAN_BAD)/block_stubs.v > $(SCAN_BAD)/netlist.log 2>&1
+	$(PYTHON) tests/cases/scan_swapped_connections.py $(SCAN_BAD)/icm_quadrant.v build/icm_quadrant/scan_chains.txt \
+	  $(SCAN_BAD)/icm_quadrant_swapped.v
+	if $(PYTHON) tests/scan/scan_shift.py icm_quadrant --netlist $(SCAN_BAD)/icm_quadrant_swapped.v \
+	  --stubs $(SCAN_BAD)/block_stubs.v --work $(SCAN_BAD)/icm_quadrant --out $(SCAN_BAD)/scan_shift_icm_quadrant.txt \
+	  > $(SCAN_BAD)/icm_quadrant.log 2>&1; then echo "scan shift passed crossed chains"; exit 1; fi
+	test `grep -c "flops out of place: FAIL" $(SCAN_BAD)/icm_quadrant.log` -eq 2
+	grep "FAIL" $(SCAN_BAD)/icm_quadrant.log
+
+# FLOORPLAN AND THRESHOLD TARGETS
+checks: checks-slvt checks-utilization checks-channels
+
+checks-slvt:
+	$(CHECK_OPENROAD) tests/checks/slvt_share.py --slice build/icm_slice/$(CHECK_STAGE).odb \
+	  --top build/icm_quadrant/$(CHECK_STAGE).odb
+
+checks-utilization:
+	$(CHECK_OPENROAD) tests/checks/utilization.py
+
+checks-channels:
+	$(CHECK_OPENROAD) tests/checks/channels.py --top build/icm_quadrant/$(CHECK_STAGE).odb
+
+CHECKS_BAD = $(CHECKS_DIR)/bad
+checks-bad:
+	$(CHECK_OPENROAD) tests/cases/checks_bad.py $(CHECKS_BAD)
+	if $(CHECK_OPENROAD) tests/checks/slvt_share.py --slice $(CHECKS_BAD)/slice_all_slvt.odb \
+	  --top build/icm_quadrant/$(CHECK_STAGE).odb --out $(CHECKS_BAD)/slvt_share.txt > $(CHECKS_BAD)/slvt_share.log 2>&1; \
+	  then echo "SLVT check passed a partition of SLVT cells"; exit 1; fi
+	grep "^icm_slice (slice_all_slvt.odb) .* FAIL$$" $(CHECKS_BAD)/slvt_share.log
+	if $(CHECK_OPENROAD) tests/checks/utilization.py --floorplan $(CHECKS_BAD)/slice_half_core.odb --scanned "" \
+	  --out $(CHECKS_BAD)/utilization.txt > $(CHECKS_BAD)/utilization.log 2>&1; \
+	  then echo "utilization check passed a core of half the size"; exit 1; fi
+	grep "^utilization: FAIL icm_slice starting" $(CHECKS_BAD)/utilization.log
+	if $(CHECK_OPENROAD) tests/checks/channels.py --top $(CHECKS_BAD)/top_wide_channels.odb \
+	  --out $(CHECKS_BAD)/channels.txt > $(CHECKS_BAD)/channels.log 2>&1; \
+	  then echo "channel check passed channels of 15.7 um"; exit 1; fi
+	grep "^FAIL channel between u_slice_sw and u_slice_nw" $(CHECKS_BAD)/channels.log
