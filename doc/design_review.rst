@@ -23,7 +23,7 @@ covers it. Runs named ``test=...`` are testbench runs, and ``case ...`` names a 
      - high
      - A waiting return or configuration op takes the slot after at most two debits in a row, and the port's next wave
        waits a cycle. Returns and configuration ops drain at one every third cycle at least.
-     - ``test=r1_one_bank``
+     - ``test=one_bank``
    * - R2
      - After the late change, with a shared header balance of 2, a restricted request in bank 0 needing 1 is denied, and a
        response in bank 1 needing 2 is denied too because the conservative check counts bank 0's request. Every replay
@@ -39,7 +39,7 @@ covers it. Runs named ``test=...`` are testbench runs, and ``case ...`` names a 
      - high
      - Every result carries a poison bit, and an op that forwards from a poisoned result is uncorrectable too. A return to
        a poisoned word is dropped and counted with its amount.
-     - case ``r3_double_error``, ``test=r3_ecc``
+     - case ``ecc_double_bit``, ``test=ecc``
    * - R4
      - In the workload, descriptor n+2 reads a word at the edge where descriptor n writes it. The forward is right, but the
        syndrome of the undefined read raises false errors and denials.
@@ -52,14 +52,14 @@ covers it. Runs named ``test=...`` are testbench runs, and ``case ...`` names a 
      - high
      - Configuration writes ignore the read data and syndrome, write the dedicated counts, zero the borrowed counts and
        write fresh check bits.
-     - ``test=r5_init`` and gate-level simulation from random memory contents
+     - four-state reset simulation from unknown memory contents (``make fourstate``); gate-level simulation from random memory contents (not run yet)
    * - R6
      - ``rst_n`` rises at edge E0. The pipelined reset holds the register block until E2 while ``ahb_hreadyout`` is high,
        so a write sampled at E1 is lost.
      - high
      - The AHB-Lite interface registers and ``ahb_hreadyout`` take ``rst_n`` at the pin, and a transfer is held with wait
        states until the subsystem is out of reset.
-     - ``test=r6_first_cycle``
+     - ``test=reset``
    * - R7
      - A pool holds 10 data credits and the shared pool is empty. D1 needs 31 and is denied in cycle 5, D2 (accepted in
        cycle 2) needs 4 and is granted. The parser learns of D1's denial only after sending D2, so the channel's order
@@ -67,14 +67,14 @@ covers it. Runs named ``test=...`` are testbench runs, and ``case ...`` names a 
      - medium
      - A denial shadows its pool for later messages of descriptors offered up to the denied descriptor's grant, and the
        parser replays denied messages in order.
-     - cases ``r7_shadow_in_descriptor``, ``r7_shadow_across``
+     - cases ``shadow_in_descriptor``, ``shadow_across_descriptors``
    * - R8
      - A pool has borrowed 10, held by the egress port. A second initialize writes borrowed 0 and reloads the shared pool,
        and the later return of 10 goes to the dedicated count, creating credits.
      - medium
      - The initialize command is accepted once per reset and answered with ERROR after that. A subsystem reset needs the
        egress ports' credit state reset with it. Dedicated counts saturate with an error event.
-     - case ``r8_second_init``, ``test=r8_reset_traffic``
+     - cases ``init_once``, ``init_during``, ``reset_mid_traffic``; ``test=reset``
    * - R9
      - The kit's abstract counts the clock port's driving cell into every arc, so the top reads about 23 ps more hold than
        flat timing at some 900 partition inputs.
@@ -102,7 +102,7 @@ covers it. Runs named ``test=...`` are testbench runs, and ``case ...`` names a 
        after. Judged by its transfer cycle it escapes the shadow, is granted, and overtakes M1's replay.
      - high
      - The shadow counts the cycle in which ``desc_valid`` was first raised for the descriptor, not its transfer cycle.
-     - case ``r7_offered_before_grant``
+     - case ``shadow_across_descriptors`` (offered in the grant cycle, accepted after it)
    * - R13
      - In the late change, a denied restricted request still counts in the other banks' shared data sums, so a response
        borrowing data is denied with it on every replay. Leaving it out of the data sums instead lets the pool over-lend.
@@ -115,14 +115,14 @@ covers it. Runs named ``test=...`` are testbench runs, and ``case ...`` names a 
        edge and keep stale values. Four-state simulation hides this, because an unknown enable gives an X edge.
      - high
      - The local reset is ORed into the enable of every clock gate, and the reset lasts long enough for a gated edge.
-     - ``test=r8_reset_traffic`` (reset with returns queued, then traffic)
+     - four-state reset simulation, which fails on a clock edge through a gate with an unknown enable; ``make fourstate-bad`` shows it failing on a queue gate without the reset term. No two-state bench run catches it.
    * - R15
      - After initialization a pool-word write of new counts zeroes the borrowed count, so returns of credits held by the
        egress port land in the dedicated count and create credits.
      - high
      - After initialization has started, ``WINDOW_WRITE`` is answered with ERROR, and error injection uses
        ``WINDOW_INVERT``, which inverts codeword bits through the read-modify-write pipeline and keeps the counts.
-     - case ``window_write_after_init``
+     - case ``window_write``
 
 Budgets recomputed without a fault
 ----------------------------------

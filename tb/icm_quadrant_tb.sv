@@ -190,6 +190,7 @@ module icm_quadrant_tb;
   int fixed_egress  [8][4];
   int fixed_channel [8][4];
   int random_idle_pct;
+  int one_bank_lane [8];       // bank of the one-bank generator
 
   bit measure_on;
   int measure_first [8];
@@ -392,7 +393,7 @@ module icm_quadrant_tb;
     logic [63:0] data;
     probe = 1'b0;
     for (int k = 0; k < 4; k++)
-      data[16*k +: 16] = message(urange(0, 3) * 4, urange(0, 3), urange(0, 3), urange(0, 31));
+      data[16*k +: 16] = message(urange(0, 3) * 4 + one_bank_lane[q], urange(0, 3), urange(0, 3), urange(0, 31));
     if (probe_on && probe_state[q] == 2 && cycle >= ret_transfer_cycle[probe_ret_tag[q]] + PROBE_BOUND - 6) begin
       data[63:48] = message(PROBE_EGRESS, PROBE_CHANNEL, 1, 0);
       probe = 1'b1;
@@ -1411,8 +1412,8 @@ module icm_quadrant_tb;
   // SHADOW SWEEPS
   // Channels 5 and 6 hold two and one header credits, so a message for three is denied, while a message for none is
   // granted unless it is shadowed. The scoreboard judges every message by the cycles in which its descriptor was
-  // first offered and the denials of its pool were granted. Word i of port q in bank b is egress 4((i + q) mod 8) + b,
-  // channel 5 for i < 8 and 6 above; its neighbour on channel 7 is never denied.
+  // first offered and the denials of its pool were granted. Word i (0 to 14) of port q in bank b is egress
+  // 4((i + q) mod 8) + b, channel 5 for i < 8 and 6 above; its neighbour on channel 7 is never denied.
   function automatic logic [15:0] shadow_message(int q, int bank, int word, int header, bit neighbour = 1'b0);
     int channel;
     channel = neighbour ? 7 : (word < 8) ? 5 : 6;
@@ -1459,6 +1460,19 @@ module icm_quadrant_tb;
         void'(send_desc(q, shadow_descriptor(q, b, 0, 0, 1'b1)));
         void'(send_desc(q, {shadow_message(q, b, 3, 0), shadow_message(q, other, 2, 0), shadow_message(q, b, 1, 0, 1'b1),
                             shadow_message(q, b, 0, 0)}));
+      end
+      drain();
+
+      // Fifteen live denials, the most that one bank can hold: every later descriptor is offered before the first
+      // denial's grant while the second holds only three messages in the bank.
+      for (int q = 0; q < 8; q++) begin
+        void'(send_desc(q, shadow_descriptor(q, b, 0, 3), 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 4, 3) & 64'h0000_FFFF_FFFF_FFFF, 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 7, 3), 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 11, 3), 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 11, 0)));
+        void'(send_desc(q, shadow_descriptor(q, b, 7, 0)));
+        void'(send_desc(q, shadow_descriptor(q, b, 3, 0)));
       end
       drain();
 
@@ -1659,10 +1673,14 @@ module icm_quadrant_tb;
     end
     note($sformatf("%0d window reads under load, slowest %0d cycles", reads, worst_read));
 
-    // Unthrottled returns: only liveness and conservation are checked here.
+    // Unthrottled returns: only liveness and conservation are checked here. Every port takes every bank in turn.
     probe_on = 1'b0;
     egress_gap = 0;
-    wait_cycles(300);
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int p = 0; p < 8; p++)
+        one_bank_lane[p] = (p + phase) % 4;
+      wait_cycles(100);
+    end
     stop_generators();
     drain();
     for (int p = 0; p < 8; p++) begin
@@ -2574,6 +2592,7 @@ module icm_quadrant_tb;
       probe_ret_tag[q] = 0;
       probe_desc_tag[q] = 0;
       probe_count[q] = 0;
+      one_bank_lane[q] = 0;
       borrowed_header_sum[q] = 0;
       borrowed_data_sum[q] = 0;
       reg_dedicated[q] = 32'h0;
