@@ -697,3 +697,19 @@ Where requests meet
      - treated as uncorrectable, without another event
    * - saturation of a count
      - as in the table above
+
+Late change: reserved shared header credits
+-------------------------------------------
+
+This rule is not in the frozen design. It goes in as an ECO on the routed partition.
+
+A request message (channel 0 to 3) to egress ports 28 to 31 is a restricted message. When it borrows header credits it
+may leave no fewer than two in the shared header pool, so that responses can always make progress.
+
+* A restricted header borrow is granted only if the shared header balance, less the header needs of every bank that
+  borrows header credits in that cycle, is at least 2.
+* A restricted header borrower is also granted only if the data needs of every bank that borrows data credits in that
+  cycle fit the shared data balance.
+* Every other bank leaves restricted header borrowers out of its header and data sums, so a denied restricted request
+  never blocks a response, and the pool still never lends more than it holds.
+* Restricted messages that take their header credits from the dedicated count are checked as before.
