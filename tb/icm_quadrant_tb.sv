@@ -101,11 +101,19 @@ module icm_quadrant_tb;
     int         ready;
   } pending_t;
 
+  typedef struct packed {
+    int q;
+    int key;
+    int header;
+    int data;
+  } held_t;
+
   // RUN STATE
   string test_name;
   int    cycle;
   int    errors;
   int    next_tag;
+  int    run_seed;
   int unsigned rng;
 
   bit    rst_level;
@@ -154,7 +162,6 @@ module icm_quadrant_tb;
   int messages_granted;
   int messages_denied;
   int messages_shadowed;
-  bit debug_on = 0;
   int max_uncontended_latency;
 
   // Error counts expected after the sweeps
@@ -578,8 +585,6 @@ module icm_quadrant_tb;
       if (busiest <= 1 && latency > max_uncontended_latency)
         max_uncontended_latency = latency;
     end
-    if (debug_on && q == 0)
-      note($sformatf("DEBUG grant port %0d data %h offer %0d transfer %0d grant %0d mask %b", q, d.data, d.offer_cycle, d.transfer_cycle, cycle, mask));
     tag_grant_cycle[d.tag] = cycle;
     tag_grant_mask[d.tag] = int'(mask);
     tag_transfer_cycle[d.tag] = d.transfer_cycle;
@@ -1036,8 +1041,9 @@ module icm_quadrant_tb;
     bor_data_sum += bd;
   endtask
 
-  // Reads every touched word of the listed ports (bit q of port_mask), at most stride apart.
-  task automatic do_check_touched(logic [7:0] port_mask, int stride = 1);
+  // Reads every touched word of the listed ports (bit q of port_mask), at most stride apart, and every touched word
+  // of bank full_bank.
+  task automatic do_check_touched(logic [7:0] port_mask, int stride = 1, int full_bank = -1);
     int bor_header_sum;
     int bor_data_sum;
     int seen;
@@ -1050,7 +1056,7 @@ module icm_quadrant_tb;
       for (int k = 0; k < 256; k++) begin
         if (!touched[q][k])
           continue;
-        if (seen % stride == 0)
+        if (seen % stride == 0 || (k / 8) % 4 == full_bank)
           do_check_word(q, k, bor_header_sum, bor_data_sum);
         seen++;
       end
@@ -1206,7 +1212,7 @@ module icm_quadrant_tb;
         end
         SVC_WINDOW_EXPECT: do_window_expect(svc_arg[0], svc_arg[1], svc_arg[2], svc_arg[3], svc_arg[4], svc_arg[5],
                                             svc_arg[6]);
-        SVC_CHECK_TOUCHED: do_check_touched(svc_arg[0][7:0], svc_arg[1]);
+        SVC_CHECK_TOUCHED: do_check_touched(svc_arg[0][7:0], svc_arg[1], svc_arg[2]);
         SVC_QUIESCE: do_quiesce(svc_arg[0][0]);
         SVC_WRITE_SIZES: do_write_sizes();
         SVC_INITIALIZE: do_initialize();
@@ -1302,9 +1308,10 @@ module icm_quadrant_tb;
     service(SVC_WINDOW_EXPECT);
   endtask
 
-  task automatic check_touched(logic [7:0] port_mask, int stride = 1);
+  task automatic check_touched(logic [7:0] port_mask, int stride = 1, int full_bank = -1);
     svc_arg[0] = 32'(port_mask);
     svc_arg[1] = stride;
+    svc_arg[2] = full_bank;
     service(SVC_CHECK_TOUCHED);
   endtask
 
@@ -1326,13 +1333,22 @@ module icm_quadrant_tb;
   endtask
 
   // TEST: WORKLOAD
+  localparam int workload_header [8] = '{2730, 1365, 3855, 2288, 3276, 819, 3640, 1991};
+  localparam int workload_data [8] = '{43690, 21845, 61680, 3855, 52428, 13107, 65280, 4095};
+
   task automatic test_workload();
     int traffic_cycles;
     int start;
     real interval;
     real slowest;
 
+    // Every bit of the dedicated counts is set in some of the channels used (0 to 3) and clear in others, so that
+    // every pool RAM stores both values of every count bit.
     plan_sizes(3000, 60000, 50, 500);
+    foreach (workload_header[c]) begin
+      plan_ded_header[c] = workload_header[c];
+      plan_ded_data[c] = workload_data[c];
+    end
     bring_up();
     scoreboard_on = 1'b1;
     start_egress(12, 40, 0, 0);
@@ -1428,10 +1444,8 @@ module icm_quadrant_tb;
   task automatic shadow_sweep();
     int shadowed_before;
     int other;
-    int tag;
 
     shadowed_before = messages_shadowed;
-    debug_on = 1;
     for (int b = 0; b < 4; b++) begin
       other = (b + 1) % 4;
 
@@ -1504,8 +1518,9 @@ module icm_quadrant_tb;
         void'(send_desc(q, {48'h0, shadow_message(q, b, 1, 0)}, 1, 1'b1));
       drain();
     end
+    // Eighteen messages of each port and bank are offered inside a shadow when the ports run at full speed.
     note($sformatf("shadow sweep: %0d messages shadowed", messages_shadowed - shadowed_before));
-    if (messages_shadowed - shadowed_before < 8 * 4 * 12)
+    if (messages_shadowed - shadowed_before < 8 * 4 * 18)
       fail("shadow sweep shadowed fewer messages than it was built for");
   endtask
 
@@ -1681,6 +1696,30 @@ module icm_quadrant_tb;
         one_bank_lane[p] = (p + phase) % 4;
       wait_cycles(100);
     end
+
+    // With returns held back, a window read waits for at most two debits in a row in its bank.
+    egress_paused = 1'b1;
+    wait_cycles(40);
+    worst_read = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int p = 0; p < 8; p++)
+        one_bank_lane[p] = (p + phase) % 4;
+      wait_cycles(12);
+      for (int p = 0; p < 8; p++) begin
+        for (int i = 0; i < 2; i++) begin
+          window_read(p, 4 * urange(0, 3) + one_bank_lane[p], urange(0, 3), dh, bh, dd, bd, error, latency);
+          if (error)
+            fail($sformatf("window read of port %0d answered ERROR", p));
+          if (latency > worst_read)
+            worst_read = latency;
+          if (latency > quiet_latency + 2)
+            fail($sformatf("window read of port %0d bank %0d took %0d cycles under debits alone, %0d when quiet", p,
+                           one_bank_lane[p], latency, quiet_latency));
+        end
+      end
+    end
+    note($sformatf("window reads under debits alone take up to %0d cycles", worst_read));
+    egress_paused = 1'b0;
     stop_generators();
     drain();
     for (int p = 0; p < 8; p++) begin
@@ -1690,7 +1729,7 @@ module icm_quadrant_tb;
     end
     quiesce(1'b0);
     expect_counters(0, 0, 0, 0, 0, 0);
-    check_touched(8'hFF);
+    check_touched(8'hFF, 4, 0);
   endtask
 
   // TEST: ERROR INJECTION
@@ -1788,7 +1827,6 @@ module icm_quadrant_tb;
   endfunction
 
   task automatic expect_tracked_counters();
-    note($sformatf("DEBUG expect %0d %0d %0d %0d", expected_corrected, expected_uncorrectable, expected_saturated, expected_lost));
     expect_counters(expected_corrected, expected_uncorrectable, expected_saturated, expected_lost, expected_lost_header,
                     expected_lost_data);
   endtask
@@ -1898,8 +1936,8 @@ module icm_quadrant_tb;
       expect_tracked_counters();
     end
 
-    // Forwarding at distances 1 to 4 in every bank, with a return among the debits: only the first op reads the
-    // SRAM, and every later one forwards the poisoned result.
+    // Debits at distances 1 to 4 in every bank, then a return at distance 4: only the first op reads the SRAM, and
+    // every later one forwards the poisoned result.
     for (int b = 0; b < 4; b++) begin
       for (int q = 0; q < 8; q++)
         void'(send_desc(q, {32'h0, message(sweep_egress(q, b), 6, 1, 1), message(sweep_egress(q, b), 6, 1, 1)}, 0,
@@ -2227,6 +2265,10 @@ module icm_quadrant_tb;
       end
       drain();
     end
+    quiesce(1'b0);
+    egress_on = 1'b0;
+    shared_contention(20);
+
     note($sformatf("%0d messages granted, %0d denied", messages_granted, messages_denied));
     note($sformatf("%0d cycles of descriptors and %0d of returns held by a low ready", desc_stalls, ret_stalls));
     if (messages_granted == 0 || messages_denied == 0)
@@ -2234,6 +2276,213 @@ module icm_quadrant_tb;
     if (ret_stalls == 0)
       fail("ret_ready never held a return back");
     expect_counters(0, 0, 0, 0, 0, 0);
+  endtask
+
+  // SHARED CHECK MODEL
+  // Exact outcomes of one-wave descriptors from the credit rules, for phases in which every return lands while no
+  // descriptor is in flight.
+  int model_ded_header [8][256];
+  int model_bor_header [8][256];
+  int model_ded_data   [8][256];
+  int model_bor_data   [8][256];
+  int model_shared_header [8];
+  int model_shared_data   [8];
+  held_t model_held [$];
+
+  function automatic void model_reset();
+    for (int q = 0; q < 8; q++) begin
+      for (int k = 0; k < 256; k++) begin
+        model_ded_header[q][k] = init_ded_header[k % 8];
+        model_bor_header[q][k] = 0;
+        model_ded_data[q][k] = init_ded_data[k % 8];
+        model_bor_data[q][k] = 0;
+      end
+      model_shared_header[q] = init_shared_header[q];
+      model_shared_data[q] = init_shared_data[q];
+    end
+    model_held.delete();
+  endfunction
+
+  // Banks are checked in order 0 to 3, each against the balance less what the banks below asked.
+  function automatic int model_descriptor(int q, logic [63:0] data);
+    int slot_of [4];
+    int key [4];
+    int header [4];
+    int credits [4];
+    bit header_own [4];
+    bit data_own [4];
+    bit granted [4];
+    int asked_header;
+    int asked_data;
+    int mask;
+    logic [15:0] m;
+    held_t held;
+
+    for (int b = 0; b < 4; b++)
+      slot_of[b] = -1;
+    for (int k = 0; k < 4; k++)
+      if (data[16 * k + 15])
+        slot_of[data[16 * k + 10 +: 2]] = k;
+    asked_header = 0;
+    asked_data = 0;
+    mask = 0;
+    for (int b = 0; b < 4; b++) begin
+      granted[b] = 1'b0;
+      if (slot_of[b] < 0)
+        continue;
+      m = data[16 * slot_of[b] +: 16];
+      key[b] = pool_key(m[14:10], m[9:7]);
+      header[b] = m[6:5];
+      credits[b] = m[4:0];
+      header_own[b] = model_ded_header[q][key[b]] >= header[b];
+      data_own[b] = model_ded_data[q][key[b]] >= credits[b];
+      granted[b] = (header_own[b] || model_shared_header[q] - asked_header >= header[b]) &&
+                   (data_own[b] || model_shared_data[q] - asked_data >= credits[b]);
+      if (!header_own[b])
+        asked_header += header[b];
+      if (!data_own[b])
+        asked_data += credits[b];
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (!granted[b])
+        continue;
+      mask |= 1 << slot_of[b];
+      if (header_own[b]) begin
+        model_ded_header[q][key[b]] -= header[b];
+      end else begin
+        model_bor_header[q][key[b]] += header[b];
+        model_shared_header[q] -= header[b];
+      end
+      if (data_own[b]) begin
+        model_ded_data[q][key[b]] -= credits[b];
+      end else begin
+        model_bor_data[q][key[b]] += credits[b];
+        model_shared_data[q] -= credits[b];
+      end
+      held.q = q;
+      held.key = key[b];
+      held.header = header[b];
+      held.data = credits[b];
+      model_held.push_back(held);
+    end
+    return mask;
+  endfunction
+
+  function automatic void model_return(held_t held);
+    int repay;
+    repay = min2(held.header, model_bor_header[held.q][held.key]);
+    model_bor_header[held.q][held.key] -= repay;
+    model_shared_header[held.q] += repay;
+    model_ded_header[held.q][held.key] += held.header - repay;
+    repay = min2(held.data, model_bor_data[held.q][held.key]);
+    model_bor_data[held.q][held.key] -= repay;
+    model_shared_data[held.q] += repay;
+    model_ded_data[held.q][held.key] += held.data - repay;
+  endfunction
+
+  // Per port and round, a header test and a data test. Each takes one combination of a borrowing bank and the lower
+  // banks that borrow in the same wave (all 15 in turn, the port index shifting the order), with the other lower banks
+  // absent or covered by their dedicated counts. Fillers first borrow the shared pool down to the sum of the asks
+  // (the bank's threshold) or to one less, and the threshold's parity alternates, so that every threshold is met at
+  // its exact edge from both sides. Words of channel 0 (no dedicated credits) borrow, words of channel 1 do not.
+  // A word is used once per round, so no shadow falls on it, and every credit comes back between rounds. Egress
+  // ports 28 to 31 are left out, because requests to them borrow under the reserve of the late change.
+  int model_word_used [4][2];
+
+  function automatic int model_word(int bank, int channel);
+    int group;
+    group = model_word_used[bank][channel];
+    model_word_used[bank][channel]++;
+    return pool_key(4 * (group % 7) + bank, channel);
+  endfunction
+
+  task automatic model_edge(int q, int round, bit data_kind);
+    int combo;
+    int visit;
+    int top;
+    int lower;
+    int largest;
+    int asks [4];
+    int threshold;
+    int target;
+    int fill;
+    int amount;
+    int key;
+    logic [63:0] data;
+
+    combo = (round + 5 * q + (data_kind ? 7 : 0)) % 15;
+    visit = (round + 5 * q + (data_kind ? 7 : 0)) / 15;
+    top = (combo == 0) ? 0 : (combo < 3) ? 1 : (combo < 7) ? 2 : 3;
+    lower = combo - ((1 << top) - 1);
+    largest = data_kind ? 31 : 3;
+
+    threshold = 0;
+    for (int b = 0; b <= top; b++) begin
+      asks[b] = (b == top || lower[b]) ? urange(1, largest) : 0;
+      threshold += asks[b];
+    end
+    if (threshold % 2 != (visit / 2) % 2)
+      asks[top] = (asks[top] == largest) ? asks[top] - 1 : asks[top] + 1;
+    threshold = 0;
+    for (int b = 0; b <= top; b++)
+      threshold += asks[b];
+    target = threshold - visit % 2;
+    fill = (data_kind ? model_shared_data[q] : model_shared_header[q]) - target;
+    if (fill < 0)
+      return;
+
+    while (fill > 0) begin
+      data = '0;
+      for (int b = 0; b < 4; b++) begin
+        amount = min2(fill, largest);
+        fill -= amount;
+        key = model_word(b, 0);
+        data[16 * b +: 16] = message(key / 8, 0, data_kind ? 0 : amount, data_kind ? amount : 0);
+      end
+      void'(send_desc(q, data, model_descriptor(q, data)));
+    end
+
+    data = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (b <= top && asks[b] != 0) begin
+        key = model_word(b, 0);
+        amount = asks[b];
+      end else if (urange(0, 1) == 0) begin
+        continue;
+      end else begin
+        key = model_word(b, 1);
+        amount = urange(1, min2(largest, data_kind ? model_ded_data[q][key] : model_ded_header[q][key]));
+      end
+      data[16 * ((b + round) % 4) +: 16] = message(key / 8, key % 8, data_kind ? 0 : amount, data_kind ? amount : 0);
+    end
+    void'(send_desc(q, data, model_descriptor(q, data)));
+  endtask
+
+  // The three seeds of the random run share out 60 rounds, enough for every combination to meet both edges with
+  // either parity on every port.
+  task automatic shared_contention(int rounds);
+    model_reset();
+    for (int round = 0; round < rounds; round++) begin
+      for (int q = 0; q < 8; q++) begin
+        for (int b = 0; b < 4; b++) begin
+          model_word_used[b][0] = 0;
+          model_word_used[b][1] = 0;
+        end
+        model_edge(q, round + rounds * (run_seed % 3), 1'b0);
+        model_edge(q, round + rounds * (run_seed % 3), 1'b1);
+      end
+      drain();
+      while (model_held.size() != 0) begin
+        void'(send_ret(model_held[0].key / 8, credit_return(model_held[0].q, model_held[0].key % 8, model_held[0].header,
+                                                            model_held[0].data)));
+        model_return(model_held[0]);
+        model_held.pop_front();
+      end
+      drain();
+      wait_cycles(4);
+    end
+    for (int q = 0; q < 8; q += 3)
+      window_expect(q, 4 * q + q % 4, 0, init_ded_header[0], 0, init_ded_data[0], 0);
   endtask
 
   // TEST: FORWARDING AND SHADOWS
@@ -2627,6 +2876,7 @@ module icm_quadrant_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    run_seed = seed;
     rng = 32'h9E37_79B9 ^ unsigned'(seed * 32'h0101_0101);
     if (rng == 0)
       rng = 1;
