@@ -47,7 +47,7 @@ STAGE = $(PYTHON) flow/scripts/stage.py --dir $(BUILD)
 KIT_VARS = LEVEL THREADS TECH_LEF SC_LEFS MACRO_LEFS EXTRA_LEFS SLOW_LIBS EXTRA_SLOW_LIBS RC_TCL DONT_USE
 TIMED = flow/scripts/open.tcl flow/scripts/report.tcl $(SDC_FILE) $(PARTITION_VIEWS)
 
-.PHONY: floorplan pdn scan gpl resize dpl place cts grt route final gds partition_views images
+.PHONY: floorplan pdn scan gpl resize dpl place cts grt route final gds routed_images partition_views images
 .PHONY: ci ci_checks ci_checks_bad early floorplan_check floorplan_check_bad
 
 # FLOORPLAN
@@ -188,6 +188,18 @@ images: dpl
 	  -- klayout -b -r flow/scripts/images.py
 	@mkdir -p runs
 	cp $(BUILD)/$(LEVEL)_placed.png runs/$(LEVEL)_placed.png
+
+# The routed layout and the global router's gcell usage (fullest layer, with
+# blocked tracks counted as used).
+routed_images: final
+	@$(STAGE) --name 12_congestion --outputs congestion.csv \
+	  --inputs flow/scripts/congestion.py $(BUILD)/8_grt.odb --vars LEVEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  -- $(OPENROAD_PYTHON) flow/scripts/congestion.py
+	@$(STAGE) --name 12_images --outputs $(LEVEL)_routed.png $(LEVEL)_congestion.png \
+	  --inputs flow/scripts/images_routed.py $(BUILD)/final.def $(BUILD)/congestion.csv $(EXTRA_LEFS) --vars $(KIT_VARS) \
+	  -- klayout -b -r flow/scripts/images_routed.py
+	@mkdir -p runs
+	cp $(BUILD)/$(LEVEL)_routed.png $(BUILD)/$(LEVEL)_congestion.png runs/
 
 # CONTINUOUS INTEGRATION
 ci: gpl

@@ -68,9 +68,11 @@ ROUTE_THREADS = 8
 ROUTE_ITERATIONS = 64
 
 # FINISHING
-# The register file has no GDS in the kit, so its cell is streamed empty.
-FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Fill comes in every flavour, because the filler must match the implant of
+# the cells beside it. The register file has no GDS in the kit, so its cell is
+# streamed empty.
+FILL_CELLS = $(foreach vt,$(VT_LIST),DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
