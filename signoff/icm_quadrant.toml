@@ -1,6 +1,9 @@
 include = "signoff/icm_quadrant.limits.toml"
 design = "design.json"
 
+[vars]
+views = "build/icm_slice"
+
 [files]
 synth = "build/icm_quadrant/1_synth.v"
 odb = "build/icm_quadrant/final.odb"
@@ -26,6 +29,6 @@ reason = "scan flops and chains are added by the layout flow after global placem
 
 [[macro]]
 name = "icm_slice"
-lef = "build/icm_slice/icm_slice.lef"
+lef = "$views/icm_slice.lef"
 gds = "build/icm_slice/final.gds"
-lib = { slow = "build/icm_slice/icm_slice_slow.lib", typical = "build/icm_slice/icm_slice_typical.lib", fast = "build/icm_slice/icm_slice_fast.lib" }
+lib = { slow = "$views/icm_slice_slow.lib", typical = "$views/icm_slice_typical.lib", fast = "$views/icm_slice_fast.lib" }

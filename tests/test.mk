@@ -16,10 +16,16 @@ bench-test:
 	$(SIGNOFF) run signoff/icm_quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/icm_quadrant.bench
 
-# The top is not placed in CI, so its early run reads the synthesized netlist, with the placed partition's views.
+# The top is not placed in CI, so its early run reads the synthesized netlist, with views of the placed partition.
+EARLY_VIEWS = build/icm_slice/early
 early-top: build/icm_quadrant/1_synth.v
-	$(MAKE) --no-print-directory LEVEL=icm_slice abstract
-	$(SIGNOFF) run signoff/icm_quadrant.toml --early build/icm_quadrant/1_synth.v
+	$(MAKE) --no-print-directory LEVEL=icm_slice dpl
+	for corner in slow typical fast; do \
+	  env VIEW_CORNER=$$corner VIEW_DB=build/icm_slice/6_dpl.odb VIEW_DIR=$(EARLY_VIEWS) LEVEL=icm_slice \
+	    BUILD=build/icm_slice SDC_FILE=constraints/icm_slice.sdc \
+	    $(OPENROAD) flow/scripts/abstract.tcl > $(EARLY_VIEWS).$$corner.log 2>&1 || { tail $(EARLY_VIEWS).$$corner.log; exit 1; }; \
+	done
+	$(SIGNOFF) run signoff/icm_quadrant.toml --early build/icm_quadrant/1_synth.v -D views=$(EARLY_VIEWS)
 
 test: model-test bench-test
 	$(MAKE) --no-print-directory fourstate fourstate-bad
