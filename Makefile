@@ -7,6 +7,7 @@ include flow/config.mk
 -include flow/synth.mk
 include tests/test.mk
 include tests/checks.mk
+include tests/flat.mk
 
 BUILD ?= build/$(LEVEL)
 NETLIST ?= $(BUILD)/1_synth.v
@@ -14,17 +15,25 @@ SDC_FILE ?= constraints/$(LEVEL).sdc
 PARTITION_BUILD ?= build/icm_slice
 MAX_ROUTING_LAYER = $(MAX_ROUTING_LAYER_$(LEVEL))
 
+# The top reads the partition's views from PARTITION_VIEWS_DIR. Pointed at a
+# copy of the views (not the partition's build folder), the top takes them as
+# given and never runs a partition stage.
+PARTITION_VIEWS_DIR ?= $(PARTITION_BUILD)
 ifeq ($(LEVEL),icm_quadrant)
   FLOORPLAN_SCRIPT = flow/scripts/floorplan_top.py
   PDN_SCRIPT = flow/scripts/pdn_top.tcl
-  EXTRA_LEFS = $(PARTITION_BUILD)/icm_slice.lef
-  EXTRA_SLOW_LIBS = $(PARTITION_BUILD)/icm_slice_slow.lib
-  EXTRA_FAST_LIBS = $(PARTITION_BUILD)/icm_slice_fast.lib
-  EXTRA_GDS = $(PARTITION_BUILD)/final.gds
+  CTS_SCRIPT = flow/scripts/clock_tree_top.tcl
+  FINAL_REPORT_SCRIPT = flow/scripts/final_report_top.tcl
+  EXTRA_LEFS = $(PARTITION_VIEWS_DIR)/icm_slice.lef
+  EXTRA_SLOW_LIBS = $(PARTITION_VIEWS_DIR)/icm_slice_slow.lib
+  EXTRA_FAST_LIBS = $(PARTITION_VIEWS_DIR)/icm_slice_fast.lib
+  EXTRA_GDS = $(PARTITION_VIEWS_DIR)/final.gds
   PARTITION_VIEWS = $(EXTRA_LEFS) $(EXTRA_SLOW_LIBS)
 else
   FLOORPLAN_SCRIPT = flow/scripts/floorplan.py
   PDN_SCRIPT = flow/scripts/pdn.tcl
+  CTS_SCRIPT = flow/scripts/clock_tree.tcl
+  FINAL_REPORT_SCRIPT = flow/scripts/final_report.tcl
   EXTRA_LEFS =
   EXTRA_SLOW_LIBS =
   EXTRA_FAST_LIBS =
@@ -47,11 +56,11 @@ STAGE = $(PYTHON) flow/scripts/stage.py --dir $(BUILD)
 KIT_VARS = LEVEL THREADS TECH_LEF SC_LEFS MACRO_LEFS EXTRA_LEFS SLOW_LIBS EXTRA_SLOW_LIBS RC_TCL DONT_USE
 TIMED = flow/scripts/open.tcl flow/scripts/report.tcl $(SDC_FILE) $(PARTITION_VIEWS)
 
-.PHONY: floorplan pdn scan gpl resize dpl place cts grt route final gds routed_images partition_views images
+.PHONY: floorplan pdn scan gpl resize dpl place cts grt route eco final gds routed_images partition_views images
 .PHONY: ci ci_checks ci_checks_bad early floorplan_check floorplan_check_bad
 
 # FLOORPLAN
-floorplan: $(NETLIST) $(if $(PARTITION_VIEWS),partition_views)
+floorplan: $(NETLIST) $(if $(filter $(PARTITION_BUILD),$(PARTITION_VIEWS_DIR)),$(if $(PARTITION_VIEWS),partition_views))
 	@mkdir -p $(BUILD)
 	@$(STAGE) --name 2_floorplan --outputs 2_floorplan.odb \
 	  --inputs $(FLOORPLAN_SCRIPT) $(NETLIST) $(PARTITION_VIEWS) \
@@ -110,9 +119,9 @@ place: dpl
 CORNER_KIT_VARS = $(KIT_VARS) FAST_LIBS EXTRA_FAST_LIBS CLOCK_WIRE_LAYER
 cts: dpl
 	@$(STAGE) --name 7_1_cts --outputs 7_1_cts.odb \
-	  --inputs flow/scripts/clock_tree.tcl $(TIMED) $(BUILD)/6_dpl.odb \
+	  --inputs $(CTS_SCRIPT) $(TIMED) $(BUILD)/6_dpl.odb \
 	  --vars $(KIT_VARS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS PAD_DETAIL \
-	  -- $(OPENROAD) flow/scripts/clock_tree.tcl
+	  -- $(OPENROAD) $(CTS_SCRIPT)
 	@$(STAGE) --name 7_cts --outputs 7_cts.odb \
 	  --inputs flow/scripts/cts_repair.tcl flow/scripts/open_corners.tcl flow/scripts/report_corners.tcl \
 	    $(SDC_FILE) $(PARTITION_VIEWS) $(EXTRA_FAST_LIBS) $(BUILD)/7_1_cts.odb \
@@ -137,15 +146,40 @@ route: grt
 	  --vars LEVEL ROUTE_THREADS ROUTE_ITERATIONS ANTENNA_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	  -- $(ROUTE_OPENROAD) flow/scripts/detail_route.tcl
 
+# ECO ON THE ROUTED PARTITION
+# Repair on the extracted routed database, then only the changed nets are
+# routed again. The top goes from route to final directly.
+ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+export PORT_BUFFER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_THREADS
+eco: route
+	@$(STAGE) --name 9_1_eco_rcx --outputs 9_route.spef \
+	  --inputs flow/scripts/eco_extract.tcl $(BUILD)/9_route.odb --vars LEVEL RCX_RULES \
+	  -- $(OPENROAD) flow/scripts/eco_extract.tcl
+	@$(STAGE) --name 9_eco --outputs 9_eco.odb \
+	  --inputs flow/scripts/eco.tcl flow/scripts/report_corners.tcl $(SDC_FILE) $(BUILD)/9_route.odb \
+	    $(BUILD)/9_route.spef \
+	  --vars $(CORNER_KIT_VARS) TYPICAL_LIBS PORT_BUFFER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_THREADS PAD_DETAIL \
+	    ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  -- $(ECO_OPENROAD) flow/scripts/eco.tcl
+
+ifeq ($(LEVEL),icm_slice)
+  ROUTED_STAGE = eco
+  ROUTED_DB = 9_eco.odb
+else
+  ROUTED_STAGE = route
+  ROUTED_DB = 9_route.odb
+endif
+export ROUTED_DB
+
 # FILL, FINAL DATABASE AND PARASITICS
-final: route
+final: $(ROUTED_STAGE)
 	@$(STAGE) --name 10_final --outputs final.odb final.def final.v \
-	  --inputs flow/scripts/final.tcl $(BUILD)/9_route.odb --vars LEVEL FILL_CELLS \
+	  --inputs flow/scripts/final.tcl $(BUILD)/$(ROUTED_DB) --vars LEVEL FILL_CELLS ROUTED_DB \
 	  -- $(OPENROAD) flow/scripts/final.tcl
 	@$(STAGE) --name 10_final_report --outputs $(LEVEL).spef \
-	  --inputs flow/scripts/final_report.tcl $(CORNER_INPUTS) $(BUILD)/final.odb \
+	  --inputs $(FINAL_REPORT_SCRIPT) $(CORNER_INPUTS) $(BUILD)/final.odb \
 	  --vars $(CORNER_KIT_VARS) RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-	  -- $(OPENROAD) flow/scripts/final_report.tcl
+	  -- $(OPENROAD) $(FINAL_REPORT_SCRIPT)
 
 # GDS
 gds: final

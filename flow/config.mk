@@ -67,6 +67,16 @@ ANTENNA_ITERATIONS = 3
 ROUTE_THREADS = 8
 ROUTE_ITERATIONS = 64
 
+# ECO
+# Hold is repaired to 8 ps over the SDC at every corner, so that the input
+# pins keep that much after the changed nets are routed again.
+PORT_BUFFER = BUFx2_ASAP7_75t_R
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN = 8
+# The ECO's detailed route keeps every wire of the routed database in memory,
+# and at 6 threads it grew past 17 GB.
+ECO_THREADS = 4
+
 # FINISHING
 # Fill comes in every flavour, because the filler must match the implant of
 # the cells beside it. The register file has no GDS in the kit, so its cell is

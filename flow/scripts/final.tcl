@@ -1,4 +1,4 @@
-read_db $::env(BUILD)/9_route.odb
+read_db $::env(BUILD)/$::env(ROUTED_DB)
 
 # FILL
 # Every row is filled, decaps first, and the taps stay.

@@ -1,0 +1,153 @@
+read_db $::env(BUILD)/9_route.odb
+source flow/scripts/report_corners.tcl
+
+# CORNERS
+# Hold is repaired at all three corners that sign-off times, on the extracted
+# parasitics of the routed database.
+suppress_message STA 1212
+define_corners slow typical fast
+foreach lib [concat $::env(SLOW_LIBS) $::env(EXTRA_SLOW_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(TYPICAL_LIBS) {
+  read_liberty -corner typical $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(EXTRA_FAST_LIBS)] {
+  read_liberty -corner fast $lib
+}
+
+source $::env(RC_TCL)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE)
+
+# The port budgets count from the mean clock arrival, so the SDC is read after
+# the parasitics, and they are read again for the output loads it sets.
+set spef $::env(BUILD)/9_route.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $spef
+}
+report_corners 9_eco_routed
+
+# CELLS BEFORE THE ECO
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# PORT BUFFERS
+# Every output port is driven by a buffer and every input port feeds only
+# buffers. The scan stitch joins scan_out[0] to a flop's net that also feeds
+# logic, so a buffer is put between them here, beside the port.
+proc is_buffer {iterm} {
+  string match {BUF*} [[[$iterm getInst] getMaster] getName]
+}
+
+global_route -start_incremental
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![is_buffer $iterm]} {
+        error "eco: input port $name feeds [[$iterm getInst] getName] directly"
+      }
+    }
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: nothing drives output port $name"
+  }
+  if {[is_buffer $driver]} {
+    continue
+  }
+
+  set base [string map {[ _ ] ""} $name]
+  set port_net [odb::dbNet_create $block ${base}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: $name was driven by [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]), now by ${base}_port_buffer"
+}
+
+# SETUP AND HOLD REPAIR
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# LEGALIZATION OF NEW AND RESIZED CELLS
+# Every other cell is locked while the placer runs, so that routed neighbours
+# keep their places and wires.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+set_placement_padding -global -left $::env(PAD_DETAIL) -right $::env(PAD_DETAIL)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net that touches a new, resized or moved cell are rerouted.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to reroute"
+report_corners 9_eco_repaired
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/9_eco_congestion.rpt
+
+# DETAILED ROUTE
+global_connect
+detailed_route -output_drc $::env(BUILD)/reports/9_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $::env(BUILD)/reports/9_eco_antennas.rpt
+
+set violations [detailed_route_num_drvs]
+puts "eco: $violations violations after detailed route"
+if {$violations > 0} {
+  write_db $::env(BUILD)/9_eco_unclean.odb
+  error "eco route left $violations violations, see reports/9_eco_drc.rpt"
+}
+write_db $::env(BUILD)/9_eco.odb
