@@ -21,7 +21,7 @@ estimated parasitics, the partition's abstract or the register file's typical-on
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | clock, partition | 1.25 ns, setup and hold at SS and FF | setup -2.9 ps (1 endpoint), hold -6.6 ps at FF (22 input-pin endpoints), extracted | sign-off of route_slice_1, 40ad643 |
-| clock, top | 1.25 ns | +4.1 ps setup, hold +24.7 ps SS, +9.3 ps FF at global route (estimate, partition views) | top routing in progress |
+| clock, top | 1.25 ns | +4.1 ps setup, hold +24.7 ps SS, +9.3 ps FF at global route (estimate, partition views) | route_quadrant_1, 7e8e44d |
 | placed slack before the clock tree | no worse than -62 ps | +29.6 ps partition, +10.5 ps top (estimate) | place_1, e05a1b8 |
 | check loop slack | 50 ps | +51.2 ps at the shared pool, +82.7 ps at the result registers, extracted | route_slice_1, 40ad643 |
 | throughput | one descriptor every 2.0 cycles per port | 2.000 (`bench_flit_interval_cycles`) | bench `test=workload`, d488b18 |
@@ -52,8 +52,9 @@ project's own four-state, scan-shift, SLVT, utilization, channel and flat-timing
 
 Open:
 
-* Partition timing: a few picoseconds of setup and hold at the pins, and the buffer missing at `scan_out[0]`. A scripted
-  ECO stage on the routed database is being added for both.
+* Partition timing: a few picoseconds of setup and hold at the pins, and the buffer missing at `scan_out[0]`. The
+  scripted ECO stage `9_eco` (run eco_slice_1) repairs both on the routed database (setup +6.0 ps, FF hold +8.0 ps
+  before the touched nets are routed again); its detailed route and the sign-off run after it have not finished.
 * The partition's sign-off run did not finish its DRC, routing, power, IR-drop, gate-level and timing-constraint checks.
 * Top: clock tree, routing, GDS and its sign-off run; flat timing on routed data; skew and insertion delay across levels.
 * RTL freeze has not been declared.
