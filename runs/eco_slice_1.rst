@@ -83,3 +83,6 @@ The second run of the stage repeated the same repair exactly (same counts and sl
 routing when this record was written. Its routed result, the extracted timing after fill and the sign-off run of
 the ECO'd partition (``build/signoff_slice_eco``) are therefore not in this record, and the figures above are from
 the ECO session, with the new nets still unrouted.
+
+The second run was then stopped with the session, during the router's first pass, so the stage did not complete.
+It has to be run again (``make LEVEL=icm_slice abstract``) on a machine with the memory to itself.

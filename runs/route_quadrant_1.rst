@@ -133,3 +133,5 @@ What failed or went unchecked
   ps). Its own ``report_clock_latency`` also disagrees with a fresh session on the same database (125 against 82 ps at
   the partition pins). The table above is from the fresh session.
 * Flat timing across both levels was not run on this database.
+* The detailed route was stopped with the session during its third pass, so the top has no routed database yet. It
+  has to be run again from ``8_grt.odb``, whose stamp is kept.
