@@ -86,3 +86,10 @@ the ECO session, with the new nets still unrouted.
 
 The second run was then stopped with the session, during the router's first pass, so the stage did not complete.
 It has to be run again (``make LEVEL=icm_slice abstract``) on a machine with the memory to itself.
+
+A third run at 8 threads (``ECO_THREADS=8`` on the command line) repeated the repair and finished the router's first
+pass in about 13 minutes with 644 violations; it was in the second pass when the session ended, so it did not complete
+either::
+
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 10% with 644 violations.
