@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := place
 LEVEL ?= icm_slice
-THREADS ?= 4
+THREADS ?= $(THREADS_$(LEVEL))
 PYTHON ?= python3
 
 include flow/config.mk
@@ -27,6 +27,7 @@ ifeq ($(LEVEL),icm_quadrant)
   EXTRA_LEFS = $(PARTITION_VIEWS_DIR)/icm_slice.lef
   EXTRA_SLOW_LIBS = $(PARTITION_VIEWS_DIR)/icm_slice_slow.lib
   EXTRA_FAST_LIBS = $(PARTITION_VIEWS_DIR)/icm_slice_fast.lib
+  EXTRA_TYPICAL_LIBS = $(PARTITION_VIEWS_DIR)/icm_slice_typical.lib
   EXTRA_GDS = $(PARTITION_VIEWS_DIR)/final.gds
   PARTITION_VIEWS = $(EXTRA_LEFS) $(EXTRA_SLOW_LIBS)
 else
@@ -37,6 +38,7 @@ else
   EXTRA_LEFS =
   EXTRA_SLOW_LIBS =
   EXTRA_FAST_LIBS =
+  EXTRA_TYPICAL_LIBS =
   EXTRA_GDS =
   PARTITION_VIEWS =
 endif
@@ -46,7 +48,7 @@ export TECH_LEF SC_LEFS MACRO_LEFS EXTRA_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS E
 export SITE TAP_CELL DONT_USE CORE_UTILIZATION DIE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO TAP_DISTANCE PIN_LAYER
 export TOP_MARGIN TOP_CHANNEL SPINE_WIDTH PARTITION_BUILD
 export PLACE_DENSITY PAD_GLOBAL PAD_DETAIL SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
-export EXTRA_FAST_LIBS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SETUP_MARGIN HOLD_MARGIN
+export EXTRA_FAST_LIBS EXTRA_TYPICAL_LIBS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SETUP_MARGIN HOLD_MARGIN
 export GRT_ADJUSTMENT GRT_SETUP_MARGIN ANTENNA_ITERATIONS ROUTE_THREADS ROUTE_ITERATIONS
 export FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS EXTRA_GDS GDS_ALLOW_EMPTY
 
@@ -146,29 +148,29 @@ route: grt
 	  --vars LEVEL ROUTE_THREADS ROUTE_ITERATIONS ANTENNA_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	  -- $(ROUTE_OPENROAD) flow/scripts/detail_route.tcl
 
-# ECO ON THE ROUTED PARTITION
-# Repair on the extracted routed database, then only the changed nets are
-# routed again. The top goes from route to final directly.
+# ECO ON THE ROUTED DATABASE
+# Port buffers and repair on the extracted routed database, then routing again
+# (ECO_REROUTE).
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
-export PORT_BUFFER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_THREADS
+export PORT_BUFFER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_THREADS ECO_REROUTE
 eco: route
 	@$(STAGE) --name 9_1_eco_rcx --outputs 9_route.spef \
 	  --inputs flow/scripts/eco_extract.tcl $(BUILD)/9_route.odb --vars LEVEL RCX_RULES \
 	  -- $(OPENROAD) flow/scripts/eco_extract.tcl
 	@$(STAGE) --name 9_eco --outputs 9_eco.odb \
-	  --inputs flow/scripts/eco.tcl flow/scripts/report_corners.tcl $(SDC_FILE) $(BUILD)/9_route.odb \
-	    $(BUILD)/9_route.spef \
-	  --vars $(CORNER_KIT_VARS) TYPICAL_LIBS PORT_BUFFER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_THREADS PAD_DETAIL \
+	  --inputs flow/scripts/eco.tcl flow/scripts/report_corners.tcl $(SDC_FILE) $(PARTITION_VIEWS) $(EXTRA_FAST_LIBS) \
+	    $(EXTRA_TYPICAL_LIBS) $(BUILD)/9_route.odb $(BUILD)/9_route.spef \
+	  --vars $(CORNER_KIT_VARS) TYPICAL_LIBS EXTRA_TYPICAL_LIBS PORT_BUFFER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_THREADS \
+	    ECO_REROUTE PAD_DETAIL \
 	    ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	  -- $(ECO_OPENROAD) flow/scripts/eco.tcl
 
-ifeq ($(LEVEL),icm_slice)
-  ROUTED_STAGE = eco
-  ROUTED_DB = 9_eco.odb
-else
-  ROUTED_STAGE = route
-  ROUTED_DB = 9_route.odb
-endif
+# The top's port buffers wait for its ECO (see flow/config.mk), so its final
+# database is still made from the detailed route.
+ROUTED_STAGE = $(ROUTED_STAGE_$(LEVEL))
+ROUTED_DB = $(ROUTED_DB_$(ROUTED_STAGE))
+ROUTED_DB_eco = 9_eco.odb
+ROUTED_DB_route = 9_route.odb
 export ROUTED_DB
 
 # FILL, FINAL DATABASE AND PARASITICS
@@ -192,7 +194,8 @@ gds: final
 # One session for each corner, because a session with several corners loaded
 # writes the slow clock-to-output into every view. The views come from the
 # routed database and its extracted parasitics.
-VIEW_INPUTS = flow/scripts/abstract.tcl $(SDC_FILE) $(BUILD)/final.odb $(BUILD)/$(LEVEL).spef
+VIEW_INPUTS = flow/scripts/abstract.tcl $(SDC_FILE) $(BUILD)/final.odb $(BUILD)/$(LEVEL).spef $(EXTRA_SLOW_LIBS) \
+  $(EXTRA_FAST_LIBS) $(EXTRA_TYPICAL_LIBS)
 abstract: gds
 	@$(STAGE) --name 11_view_slow --outputs $(LEVEL).lef $(LEVEL)_slow.lib \
 	  --inputs $(VIEW_INPUTS) --vars $(KIT_VARS) \
@@ -207,8 +210,8 @@ abstract: gds
 # The top always asks the partition for its views, and the partition's stages
 # decide by content whether anything needs doing.
 partition_views:
-	$(MAKE) --no-print-directory LEVEL=icm_slice BUILD=$(PARTITION_BUILD) NETLIST=$(PARTITION_BUILD)/1_synth.v \
-	  SDC_FILE=constraints/icm_slice.sdc abstract
+	$(MAKE) --no-print-directory LEVEL=icm_slice THREADS=$(THREADS_icm_slice) BUILD=$(PARTITION_BUILD) \
+	  NETLIST=$(PARTITION_BUILD)/1_synth.v SDC_FILE=constraints/icm_slice.sdc abstract
 
 # PICTURES
 PICTURE_STAGE ?= 6_dpl
@@ -266,3 +269,56 @@ floorplan_check_bad: gpl
 
 early: gpl
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/5_gpl.odb
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at each corner, netlist, SPEF and an SDC for each mode, of
+# both levels, gathered in one folder for integration.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_FILES = final.gds final.v $(LEVEL).lef $(LEVEL).spef $(LEVEL)_slow.lib $(LEVEL)_typical.lib $(LEVEL)_fast.lib
+.PHONY: handoff handoff_level
+handoff:
+	$(MAKE) --no-print-directory LEVEL=icm_slice THREADS=$(THREADS_icm_slice) handoff_level
+	$(MAKE) --no-print-directory LEVEL=icm_quadrant THREADS=$(THREADS_icm_quadrant) handoff_level
+
+handoff_level: abstract
+	mkdir -p $(HANDOFF_DIR)/$(LEVEL)
+	for name in $(HANDOFF_FILES); do cp $(BUILD)/$$name $(HANDOFF_DIR)/$(LEVEL)/$$name || exit 1; done
+	for mode in func shift; do \
+	  env SIGNOFF_MODE=$$mode HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(LEVEL) $(OPENROAD) flow/scripts/handoff_sdc.tcl \
+	    > $(BUILD)/logs/handoff_sdc_$$mode.log 2>&1 || { tail $(BUILD)/logs/handoff_sdc_$$mode.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)/$(LEVEL)
+
+# SIGN-OFF
+# Both levels from their netlists to GDS and views, then the command on each
+# level and the project's own checks on the routed data. Every step runs
+# whatever the one before it gave, and the target fails if any step failed.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_STEPS = signoff-build signoff-icm_slice signoff-icm_quadrant flat-timing flat-timing-bad fourstate \
+  fourstate-bad signoff-scan scan-shift-bad signoff-checks checks-bad
+.PHONY: signoff signoff-build signoff-icm_slice signoff-icm_quadrant signoff-scan signoff-checks
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-build:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory LEVEL=icm_slice THREADS=$(THREADS_icm_slice) abstract routed_images
+	$(MAKE) --no-print-directory LEVEL=icm_quadrant THREADS=$(THREADS_icm_quadrant) gds routed_images
+	cmp build/icm_quadrant/power_sources.toml signoff/icm_quadrant.power.toml || \
+	  { echo "signoff/icm_quadrant.power.toml is not the grid's: copy build/icm_quadrant/power_sources.toml"; exit 1; }
+	$(MAKE) --no-print-directory handoff
+
+signoff-icm_slice signoff-icm_quadrant: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS)
+
+signoff-scan:
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final
+
+signoff-checks:
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final

@@ -25,6 +25,11 @@ SITE = asap7sc7p5t
 TAP_CELL = TAPCELL_ASAP7_75t_R
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*x*DC*
 
+# THREADS
+# Placement and repair repeat exactly only at a fixed thread count.
+THREADS_icm_slice = 4
+THREADS_icm_quadrant = 6
+
 # FLOORPLAN
 CORE_UTILIZATION = 0.54
 DIE_ASPECT = 1.386
@@ -58,7 +63,9 @@ CLOCK_WIRE_LAYER = M5
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_SETUP_MARGIN = 10
-HOLD_MARGIN = 5
+HOLD_MARGIN_icm_slice = 5
+HOLD_MARGIN_icm_quadrant = 10
+HOLD_MARGIN = $(HOLD_MARGIN_$(LEVEL))
 
 # ROUTING
 GRT_ADJUSTMENT = 0.25
@@ -68,14 +75,27 @@ ROUTE_THREADS = 8
 ROUTE_ITERATIONS = 64
 
 # ECO
-# Hold is repaired to 8 ps over the SDC at every corner, so that the input
-# pins keep that much after the changed nets are routed again.
+# The partition's hold is repaired to 8 ps over the SDC at every corner, so
+# that its input pins keep that much after routing. The ECO routes every
+# signal net again (about 17 GB at the partition). Routing only the nets of
+# changed cells stopped at both levels with DRT-1231 on a scan flop's SE pin.
+# The top's ECO (port buffers on three scan outputs) has not yet been run that
+# way, so the top's final database still comes from the detailed route.
+ROUTED_STAGE_icm_slice = eco
+ROUTED_STAGE_icm_quadrant = route
 PORT_BUFFER = BUFx2_ASAP7_75t_R
-ECO_SETUP_MARGIN = 5
-ECO_HOLD_MARGIN = 8
-# The ECO's detailed route keeps every wire of the routed database in memory,
-# and at 6 threads it grew past 17 GB.
-ECO_THREADS = 4
+ECO_SETUP_MARGIN_icm_slice = 5
+ECO_SETUP_MARGIN_icm_quadrant = 0
+ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_$(LEVEL))
+ECO_HOLD_MARGIN_icm_slice = 8
+ECO_HOLD_MARGIN_icm_quadrant = 0
+ECO_HOLD_MARGIN = $(ECO_HOLD_MARGIN_$(LEVEL))
+ECO_REROUTE_icm_slice = all
+ECO_REROUTE_icm_quadrant = all
+ECO_REROUTE = $(ECO_REROUTE_$(LEVEL))
+ECO_THREADS_icm_slice = 8
+ECO_THREADS_icm_quadrant = 6
+ECO_THREADS = $(ECO_THREADS_$(LEVEL))
 
 # FINISHING
 # Fill comes in every flavour, because the filler must match the implant of

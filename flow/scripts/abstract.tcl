@@ -5,6 +5,8 @@
 set ::env(SDC_DRIVING_CELL) 0
 set corner $::env(VIEW_CORNER)
 set libs [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] $corner]
+set block_libs [dict get [list slow $::env(EXTRA_SLOW_LIBS) fast $::env(EXTRA_FAST_LIBS) \
+  typical $::env(EXTRA_TYPICAL_LIBS)] $corner]
 
 # CI's early run of the top takes views of the placed partition instead, with
 # estimated parasitics and ideal clocks (VIEW_DB and VIEW_DIR set).
@@ -17,7 +19,7 @@ if {[info exists ::env(VIEW_DB)]} {
 
 read_db $view_db
 suppress_message STA 1212
-foreach lib $libs {
+foreach lib [concat $libs $block_libs] {
   read_liberty $lib
 }
 

@@ -9,7 +9,7 @@ define_corners slow typical fast
 foreach lib [concat $::env(SLOW_LIBS) $::env(EXTRA_SLOW_LIBS)] {
   read_liberty -corner slow $lib
 }
-foreach lib $::env(TYPICAL_LIBS) {
+foreach lib [concat $::env(TYPICAL_LIBS) $::env(EXTRA_TYPICAL_LIBS)] {
   read_liberty -corner typical $lib
 }
 foreach lib [concat $::env(FAST_LIBS) $::env(EXTRA_FAST_LIBS)] {
@@ -120,13 +120,23 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The wires of every net that touches a new, resized or moved cell are rerouted.
+# ECO_REROUTE all routes every signal wire again from the guides. Routing only
+# the nets of changed cells stopped the partition's ECO with DRT-1231 (no
+# access point) on the scan enable pin of a flop beside a new hold buffer.
 set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+if {$::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
+    }
+  }
+} else {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
 }
@@ -135,7 +145,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets to reroute"
+puts "eco: [dict size $touched] nets to reroute, [llength $changed] cells changed"
 report_corners 9_eco_repaired
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/9_eco_congestion.rpt
 
