@@ -1,4 +1,4 @@
-include = "signoff/icm_quadrant.limits.toml"
+include = ["signoff/icm_quadrant.limits.toml", "signoff/icm_quadrant.power.toml"]
 design = "design.json"
 
 [vars]
@@ -30,5 +30,10 @@ reason = "scan flops and chains are added by the layout flow after global placem
 [[macro]]
 name = "icm_slice"
 lef = "$views/icm_slice.lef"
-gds = "build/icm_slice/final.gds"
+gds = "$views/final.gds"
 lib = { slow = "$views/icm_slice_slow.lib", typical = "$views/icm_slice_typical.lib", fast = "$views/icm_slice_fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the register block treats SEQ and NONSEQ transfers alike, and no writable register field reaches above bit 27"
