@@ -30,6 +30,7 @@ FLAT_TIMING = $(PYTHON) tests/flat/flat_timing.py --top-netlist $(FLAT_TOP_NETLI
   --clocks $(FLAT_CLOCKS) --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS)
 
 .PHONY: flat-timing flat-timing-dry flat-timing-bad flat-timing-bad-clock flat-timing-bad-spef flat-timing-bad-net
+.PHONY: flat-timing-bad-offset
 
 flat-timing: $(FLAT_INPUTS)
 	$(FLAT_TIMING) --block-netlist $(FLAT_SLICE_NETLIST) --block-parasitics $(FLAT_SLICE_PARASITICS) \
@@ -57,11 +58,12 @@ $(FLAT_DIR)/placed/icm_quadrant/layout/final.v: build/icm_quadrant/6_dpl.odb bui
 # BAD INPUTS
 # Each case damages one input at run time and fails unless the script finds
 # the damage: a partition clock gate with its clock input open, the top's SPEF
-# read for the partition, and a partition SPEF that lacks one net.
+# read for the partition, a partition SPEF that lacks one net, and one whose
+# clock input net is 2000 times too resistive.
 FLAT_BAD = $(FLAT_OUT)/bad
 FLAT_BAD_RUN = $(FLAT_TIMING) --modes func --corners SS --no-views --jobs 1
 
-flat-timing-bad: flat-timing-bad-clock flat-timing-bad-spef flat-timing-bad-net
+flat-timing-bad: flat-timing-bad-clock flat-timing-bad-spef flat-timing-bad-net flat-timing-bad-offset
 
 flat-timing-bad-clock: $(FLAT_INPUTS)
 	$(PYTHON) tests/cases/flat_timing_damage.py cut-clock $(FLAT_SLICE_NETLIST) $(FLAT_BAD)/clock/icm_slice.v
@@ -82,3 +84,9 @@ flat-timing-bad-net: $(FLAT_INPUTS)
 	  --out $(FLAT_BAD)/net > $(FLAT_BAD)/net.log 2>&1; then echo "flat timing passed a SPEF without a net"; exit 1; fi
 	grep -E "^MISS func SS: ([1-9][0-9]* unannotated|[0-9]+ unannotated and [1-9][0-9]* partly)" \
 	  $(FLAT_BAD)/net/flat_timing_details.txt
+
+flat-timing-bad-offset: $(FLAT_INPUTS)
+	$(PYTHON) tests/cases/flat_timing_damage.py slow-clock $(FLAT_SLICE_PARASITICS) $(FLAT_BAD)/offset/parasitics
+	if $(FLAT_BAD_RUN) --block-netlist $(FLAT_SLICE_NETLIST) --block-parasitics $(FLAT_BAD)/offset/parasitics \
+	  --out $(FLAT_BAD)/offset > $(FLAT_BAD)/offset.log 2>&1; then echo "flat timing passed a slow partition clock"; exit 1; fi
+	grep -E "^MISS func SS: clock offset of u_slice_[a-z]+ \+[0-9.]+ ps, limit 40" $(FLAT_BAD)/offset/flat_timing_details.txt

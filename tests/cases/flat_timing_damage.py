@@ -14,6 +14,9 @@ swap.add_argument("out")
 drop = commands.add_parser("drop-net", help="leave one net out of the partition's SPEF")
 drop.add_argument("parasitics")
 drop.add_argument("out")
+slow = commands.add_parser("slow-clock", help="raise the resistance of the partition's clock input net")
+slow.add_argument("parasitics")
+slow.add_argument("out")
 args = parser.parse_args()
 out = Path(args.out)
 
@@ -48,3 +51,21 @@ if args.command == "drop-net":
             raise SystemExit(f"{spef} has no net to drop")
         (out / spef.name).write_text(text[:net.start()] + text[net.end():])
         print(f"{out / spef.name} lacks net {net.group(1)}")
+
+# SLOW CLOCK
+# Every resistor of the partition's clk net, in every corner's file, grows
+# 2000 times, which delays all of the partition's clock sinks.
+if args.command == "slow-clock":
+    out.mkdir(parents=True, exist_ok=True)
+    for spef in sorted(Path(args.parasitics).glob("*.spef")):
+        text = spef.read_text()
+        mapped = re.search(r"^(\*\d+) clk$", text, re.M)
+        name = re.escape(mapped.group(1)) if mapped else "clk"
+        net = re.search(rf"^\*D_NET {name} .*?^\*END\s*$", text, re.M | re.S)
+        if not net or "*RES" not in net.group(0):
+            raise SystemExit(f"{spef} has no clk net with resistors")
+        head, _, resistors = net.group(0).partition("*RES")
+        scaled, count = re.subn(r"^(\d+ \S+ \S+ )(\S+)",
+                                lambda line: f"{line.group(1)}{float(line.group(2)) * 2000:g}", resistors, flags=re.M)
+        (out / spef.name).write_text(text[:net.start()] + head + "*RES" + scaled + text[net.end():])
+        print(f"{out / spef.name}: {count} resistors of clk scaled by 2000")

@@ -34,6 +34,8 @@ parser.add_argument("--corners", default="SS FF")
 parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")
 parser.add_argument("--dry-run", action="store_true", help="no parasitics; never a pass")
 parser.add_argument("--no-views", action="store_true", help="leave out the comparison with the partition's views")
+parser.add_argument("--clock-offset", type=float, default=40.0,
+                    help="most a partition's mean flop clock arrival may differ from the top's, ps")
 parser.add_argument("--paths", type=int, default=10)
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--threads", type=int, default=1)
@@ -281,6 +283,15 @@ for mode in modes:
             if flat["clock"]:
                 clock_low = min(value[2] for value in flat["clock"].values())
                 clock_high = max(value[3] for value in flat["clock"].values())
+
+            # The top's tree is built to keep each partition's mean flop arrival near its own.
+            if ("top", "flop") in flat["clock"]:
+                top_mean = flat["clock"][("top", "flop")][4]
+                for instance in instances:
+                    if (instance, "flop") in flat["clock"]:
+                        offset = flat["clock"][(instance, "flop")][4] - top_mean
+                        if abs(offset) > args.clock_offset:
+                            misses.append(f"clock offset of {instance} {offset:+.1f} ps, limit {args.clock_offset:.0f}")
 
         cross = {side: min((path[0] for path in flat["crossing"][side]), default=None) for side in ("max", "min")}
         view_cross = {side: None if views is None else min((path[0] for path in views["crossing"][side]), default=None)
