@@ -10,7 +10,7 @@ The repair was the same as before, exactly::
     stage: 9_eco_repaired slow  setup WNS      6.0 ps  TNS        0.0 ps  hold WNS     12.1 ps
     stage: 9_eco_repaired fast  setup WNS    250.1 ps  TNS        0.0 ps  hold WNS      8.0 ps
 
-Only the router's part changed between the two attempts below.
+Only the router's part changed between the attempts below.
 
 Nets of changed cells only
 --------------------------
@@ -64,13 +64,48 @@ guides and routed the whole partition again. It ended clean after the stubborn-t
 The stage then failed before it wrote ``9_eco.odb``. The script had been edited while the run was in progress (to
 add the ``ECO_REROUTE`` setting), and OpenROAD reads a script as it goes, so the rest of the old text was read from
 the new file at the old offset. The routed result was lost. The edit itself is harmless to the partition, whose
-setting is ``all``, and the stage has been started again; its outcome is not part of this record.
+setting is ``all``.
 
-Figures
--------
+The third attempt, with the script as committed and nothing edited during the run, repeated the route exactly (the
+same violations after each pass and the same 288,073 um of wire) in 67 minutes of routing and 19.3 GB at its peak,
+and wrote ``9_eco.odb`` (stage time 77 minutes)::
 
-Nothing after the repair was measured on routed wires, so the partition's sign-off in this session
-(``build/signoff/icm_slice``) is on the database of ``route_slice_1``, before the ECO, and the top's views are that
-run's too.
+    eco: 42642 nets to reroute, 331 cells changed
+    eco: 0 violations after detailed route
+    9_eco: done in 4593 s
 
-Not run: fill, extraction and views after the ECO, and the sign-off of the ECO'd partition.
+Timing after fill and extraction
+--------------------------------
+
+From ``10_final_report.log`` of ``make LEVEL=icm_slice final`` on the ECO'd database::
+
+    stage: 10_final       slow  setup WNS      0.7 ps  TNS        0.0 ps  hold WNS     11.0 ps
+    stage: 10_final       fast  setup WNS    247.0 ps  TNS        0.0 ps  hold WNS      5.2 ps
+    stage: 10_final       area 8113 um2  utilization 57.1%
+
+.. list-table:: Partition timing in the flow, extracted (ps)
+   :header-rows: 1
+
+   * - database
+     - SS setup WNS
+     - SS hold
+     - FF hold
+   * - ``route_slice_1``
+     - -2.9
+     - -6.6
+     - -6.8
+   * - after the ECO's repair, before routing
+     - +6.0
+     - +12.1
+     - +8.0
+   * - ECO routed, filled, extracted
+     - +0.7
+     - +11.0
+     - +5.2
+
+Rerouting every net cost 5.3 ps of the setup margin and 2.8 ps of the FF hold margin. Both stay positive in the
+flow, but FF hold keeps only 5.2 ps, less than the 6 ps that the plan asks the partition to keep at its pins, and
+flat timing read hold inside the partition 1 ps worse than alone (run ``signoff_1``).
+
+Not run: the sign-off of the ECO'd partition, and flat timing with it. The partition's views and GDS were being
+written again from the ECO'd database when this record was made.

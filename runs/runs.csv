@@ -5,7 +5,7 @@ route_slice_1,icm_slice,final (routed and filled),-2.9,-2.9,-6.3,0,0 (router),80
 eco_slice_1,icm_slice,ECO repaired; reroute stopped unfinished,+6.0,0,+8.0,not routed,not routed,8113,7e8e44d
 route_quadrant_1,icm_quadrant,global route; detailed route stopped at pass 3,+4.1,0,+9.3,0,not routed,63901,7e8e44d
 route_quadrant_2,icm_quadrant,final (routed and filled),+0.1,0,+6.6,0,0 (router),63901,5cba611
-eco_slice_2,icm_slice,ECO rerouted clean; database lost before it was written,+6.0,0,+8.0,0,0 (router),8113,5cba611
+eco_slice_2,icm_slice,ECO routed (every net again); filled and extracted,+0.7,0,+5.2,0,0 (router),8113,5cba611
 signoff_1,icm_slice,full sign-off of route_slice_1,-2.9,-2.9,-6.6,0,0 (deck on 36 of 165 windows),8089,7170f76
 signoff_1,icm_quadrant,full sign-off of route_quadrant_2,+0.1,0,+6.6,0,23197 V6.S.1-2-3 (deck on 171 of 851 windows),63901,7170f76
 signoff_1,flat,flat timing of both sign-off runs,-2.9,-11.5,-5.6,0,n/a,n/a,f60b559

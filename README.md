@@ -10,8 +10,9 @@ block.
 ![Routed partition icm_slice, run route_slice_1](runs/icm_slice_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a full `signoff run` in both modes at
-every corner (partition: run route_slice_1; top: run route_quadrant_2). Their misses are listed in `signoff/pending`
-and below. The partition's ECO, which repairs its slack and port buffer, is routed but not yet signed off.
+every corner (run signoff_1, on the partition of route_slice_1 and the top of route_quadrant_2). Their misses are
+listed in `signoff/pending` and below. The partition's ECO, which repairs its slack and port buffer, is routed and
+extracted (run eco_slice_2) but not yet signed off.
 
 ## Targets and results
 
@@ -61,9 +62,9 @@ report, a review or a failing test, and the late change goes in as an ECO.
 
 Open, each in `signoff/pending` with its figure:
 
-* Partition slack and `scan_out[0]`: the ECO stage `9_eco` repairs both (setup +6.0 ps, FF hold +8.0 ps before
-  routing). Its routing of only the changed nets stopped with DRT-1231; routing every signal net again ended clean, but
-  that run was lost before it wrote its database (run eco_slice_2). It is being run again.
+* Partition slack and `scan_out[0]`: the ECO stage `9_eco` repairs both and now routes every signal net again, clean
+  (run eco_slice_2). After fill and extraction the flow reads +0.7 ps setup at SS and +5.2 ps hold at FF. The ECO'd
+  partition has not yet had its sign-off run, and the top's views and flat timing are still those of route_slice_1.
 * Partition clock slew: one leaf net of the tree spans 42 x 40 um along the grant outputs.
 * Partition netlist against RTL: the proof finds no partner for 1,094 RTL registers, which synthesis merged or renamed.
 * Top port buffers on `scan_out[1]` to `[3]`: the ECO stage adds them, and its routing stopped with DRT-1231 as well.
