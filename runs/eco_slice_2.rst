@@ -107,5 +107,7 @@ Rerouting every net cost 5.3 ps of the setup margin and 2.8 ps of the FF hold ma
 flow, but FF hold keeps only 5.2 ps, less than the 6 ps that the plan asks the partition to keep at its pins, and
 flat timing read hold inside the partition 1 ps worse than alone (run ``signoff_1``).
 
-Not run: the sign-off of the ECO'd partition, and flat timing with it. The partition's views and GDS were being
-written again from the ECO'd database when this record was made.
+``make LEVEL=icm_slice abstract routed_images`` then wrote the GDS, the three timing views and the routed picture
+(``runs/icm_slice_routed.png``) of the ECO'd partition, in 3.5 minutes.
+
+Not run: the sign-off of the ECO'd partition, the top's timing on its new views, and flat timing with it.

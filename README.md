@@ -7,7 +7,7 @@ egress ports return credits through the crossbar. The top, `icm_quadrant`, holds
 (two ports and eight 64x64 register-file macros each) around a spine with the return aggregator and an AHB-Lite register
 block.
 
-![Routed partition icm_slice, run route_slice_1](runs/icm_slice_routed.png)
+![Routed partition icm_slice after its ECO, run eco_slice_2](runs/icm_slice_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a full `signoff run` in both modes at
 every corner (run signoff_1, on the partition of route_slice_1 and the top of route_quadrant_2). Their misses are
