@@ -33,8 +33,13 @@ add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.
 add_pdn_connect -grid top -layers {M1 M2}
 
 # pdngen's default via arrays put V6 cuts 34 nm apart, and V8 cuts closer than
-# the deck allows, on these widths.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+# the deck allows, on these widths. A stack from an M2 rail to an M7 strap
+# spanned the strap's full 0.544 um on M3 to M6, so every rail under a strap
+# closed about 15 M3 tracks, and the router's M3 shorts grew with the strap
+# count (1,592 after the first pass at this pitch, 2,868 at half of it) and
+# never cleared (run route_quadrant_4). Two columns of cuts keep each stack to
+# a few M3 tracks; the spine's own cells draw little of the current.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
