@@ -15,3 +15,6 @@ route_slice_3,icm_slice,final (routed repair; every net again),+7.0,0,+7.2,0,0 (
 signoff_2,icm_slice,full sign-off of route_slice_3,+7.0,0,+7.2,0,0 (deck),8127,92546e3
 route_quadrant_3,icm_quadrant,detailed route stopped at 83 violations (M7 every 5.4 um),+2.3 (global route),0,+10.0 (global route),0,83 (router),64147,9cf8bd3
 route_quadrant_4,icm_quadrant,detailed route stopped at 64 violations on M3 (8th pass),+1.3 (global route),0,+10.0 (global route),0,64 (router),64146,92546e3
+route_slice_4,icm_slice,routed repair with repair_design (final report),+5.4,0,+11.6,0,0 (router),8128,1625324
+route_quadrant_5,icm_quadrant,detailed route clean in 7 passes (two-column M2 to M7 stacks),+0.2 (global route),0,+10.0 (global route),0,0 (router),64145,1859e89
+signoff_4,icm_slice,full sign-off of route_slice_4,+5.4,0,+11.6,0,0 (deck),8128,1859e89

@@ -7,12 +7,13 @@ egress ports return credits through the crossbar. The top, `icm_quadrant`, holds
 (two ports and eight 64x64 register-file macros each) around a spine with the return aggregator and an AHB-Lite register
 block.
 
-![Routed partition icm_slice, run route_slice_3](runs/icm_slice_routed.png)
+![Routed partition icm_slice, run route_slice_4](runs/icm_slice_routed.png)
 
-The design is **not signed off**. The partition was rebuilt from synthesis with every fix that its first sign-off run
-called for (runs route_slice_2 and route_slice_3), and its sign-off run on that database passed every check but the
-slew of one net and the die-area goal. The routed repair stage now repairs that slew; its result and the top's rebuild
-on the new grid (run route_quadrant_4) are the current work. Every open item is listed in `signoff/pending` and below.
+The design is **not signed off**. The partition was rebuilt with every fix that its sign-off runs called for (runs
+route_slice_2 to route_slice_4), and its sign-off run signoff_4 passes every check; it is open only on the die-area
+goal, which the netlist's size sets (see below). The top routes clean on its new grid (run route_quadrant_5, on the
+views of an earlier partition run) and has not yet been rebuilt on the partition's final views or signed off. Every
+open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -22,7 +23,7 @@ the full `signoff run` of this commit's data.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| clock, partition | 1.25 ns, setup and hold at SS and FF | setup +7.0 ps SS; hold +21.4 ps SS, +15.2 ps TT, +7.2 ps FF | signoff_2 of route_slice_3, c44d99b |
+| clock, partition | 1.25 ns, setup and hold at SS and FF | setup +5.4 ps SS; hold +11.6 ps FF | signoff_4 of route_slice_4, 1859e89 |
 | clock, top | 1.25 ns | setup +0.1 ps, hold +6.6 ps (partition views) | signoff_1 of route_quadrant_2, 7170f76 |
 | flat timing, both levels | met | func SS setup -2.9 ps, hold -4.1 ps; FF hold -5.6 ps (the partition's own misses) | signoff_1, `make flat-timing`, f60b559 |
 | clock offset between levels | partition mean within 40 ps of the top's | -18.5 and -14.1 ps (SS, flat) | signoff_1, `make flat-timing`, f60b559 |
@@ -37,14 +38,14 @@ the full `signoff run` of this commit's data.
 | channels between partitions | at most 10 um | 9.72 um (routed top) | `make checks CHECK_STAGE=final`, f60b559 |
 | SLVT share | at most 35% of cells | 10.5% partition, 12.1% top own, 10.7% in all (routed) | `make checks CHECK_STAGE=final`, f60b559 |
 | scan shift | every chain shifts in order | pass: 4 chains of 6,422 flops in the partition and 4 of 3,415 in the top, routed netlists | `make scan-shift SCAN_STAGE=final` |
-| routing | no DRC marker, no overflow | 0 router violations and no overflow at both levels; sign-off routing passes | route_slice_1, route_quadrant_2 |
+| routing | no DRC marker, no overflow | 0 router violations and no overflow at both levels; sign-off routing passes at the partition | route_slice_4, route_quadrant_5, signoff_4 |
 | DRC | clean | partition passes (signoff_2); top 23,197 V6.S.1-2-3 markers in signoff_1, grid redrawn (run grid_top_1) | signoff_1, signoff_2 |
 | LVS, equivalence, crossings, gate-level simulation | clean | pass at both levels | signoff_1, 7170f76 |
-| power, static IR drop | 1.0% partition, 2.0% top | partition 50.1 mW, 0.54% VDD, 0.47% VSS (signoff_2); top 3.22% VDD, 3.79% VSS in signoff_1, grid redrawn | signoff_1, signoff_2 |
+| power, static IR drop | 1.0% partition, 2.0% top | partition 50.1 mW, 0.54% VDD, 0.47% VSS (signoff_2); top 0.45% VDD, 0.49% VSS on the new grid (`signoff run --only ir` of route_quadrant_5, drop map `runs/icm_quadrant_drop.png`) | signoff_2, route_quadrant_5 |
 | port buffers | a buffer at every port | partition passes, `scan_out[0]` buffered in the scan stitch (signoff_2); the top's stitch does the same for `scan_out[1]` to `[3]` | signoff_2, c44d99b |
 | netlist against RTL | proved | partition passes, registers keep the RTL's names (signoff_2, run rtl_slice_1); top passed in signoff_1 | signoff_2, c44d99b |
-| slew and capacitance | Liberty limits | partition: 76 pins over 320 ps behind one buffer driving 115 pins; the repair stage now repairs it | signoff_2, c44d99b |
-| die area (goal) | 15,040 um2 partition, 83,340 um2 top | 15,104 um2 (144.180 x 104.760 um) and 83,628 um2 (366.984 x 227.880 um) | route_slice_3, route_quadrant_4 |
+| slew and capacitance | Liberty limits | partition passes (routed repair runs `repair_design`: 2 buffers on 2 nets) | signoff_4 of route_slice_4, 1859e89 |
+| die area (goal) | 15,040 um2 partition, 83,340 um2 top | 15,104 um2 (144.180 x 104.760 um) and 83,628 um2 (366.984 x 227.880 um) | route_slice_4, route_quadrant_5 |
 | cells | about 22,000 per partition, 14,000 top | 39,602 per partition, 24,740 top own (synthesis) | synthesis, 09e3abc |
 
 The sizes and outline are larger than the plan's estimates because the netlist is; the plan (doc/plan.rst) explains
@@ -64,15 +65,15 @@ report, a review or a failing test, and the late change goes in as an ECO.
 
 Open, each in `signoff/pending` with its figure:
 
-* Partition slew: one placement buffer drives 115 pins at 342 ps against 320 after routing (signoff_2). The routed
-  repair stage now runs `repair_design` before timing repair. Routing only the changed nets stopped on DRT-1231 again,
-  so the stage routes every net (about 70 minutes); that run and its sign-off are the next work.
 * Die area: keeping the RTL's register names (the rtl fix) gives a larger netlist, so the outlines at 54% starting
   utilization are 15,104 um2 for the partition and 83,628 um2 for the top, against goals of 15,040 and 83,340.
 * Top: its grid is redrawn for V6 spacing and drop (run grid_top_1), and its scan outputs get port buffers in the
-  stitch. Its rebuild on that grid (route_quadrant_4) stalled in detailed routing at 64 violations on M3 and was
-  stopped; with M7 every 5.4 um (route_quadrant_3) it had stalled at 83. The top has no routed database of the new
-  grid, so its DRC, IR, port-buffer and `levels` rows stand from run signoff_1.
+  stitch. Rebuilds on that grid stalled in detailed routing on M3 (route_quadrant_3 and 4) because each M2 to M7
+  supply stack closed about 15 M3 tracks under every strap; with two cut columns a stack (run route_quadrant_5) the
+  router ends clean in seven passes. That database was placed on the views of run route_slice_2; the top is still to
+  be rebuilt on the views of route_slice_4 and signed off, so its DRC, port-buffer and `levels` rows stand from
+  run signoff_1. Its drop on the new grid, read by `signoff run --only ir` on that database, is 0.45% on VDD and
+  0.49% on VSS (3.1 and 3.4 mV, against 3.22% and 3.79% in signoff_1).
 * Flat timing waits for both levels' new sign-off runs. `runs/signoff.csv` (the `record` check) is written from the
   first passing full run of each level.
 * The late change: the protocol models (`make model`, `make model-bad`), the reference model switch, the RTL and
