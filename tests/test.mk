@@ -27,7 +27,15 @@ early-top: build/icm_quadrant/1_synth.v
 	done
 	$(SIGNOFF) run signoff/icm_quadrant.toml --early build/icm_quadrant/1_synth.v -D views=$(EARLY_VIEWS)
 
-test: model-test bench-test
+# The function tests and the flow share no file, so they run side by side, each printing its log when it ends.
+.PHONY: test-function test-flow
+test:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse test-function test-flow
+
+test-function:
+	$(MAKE) --no-print-directory model-test bench-test
 	$(MAKE) --no-print-directory fourstate fourstate-bad
+
+test-flow:
 	$(MAKE) --no-print-directory LEVEL=icm_slice ci
 	$(MAKE) --no-print-directory early-top

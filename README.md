@@ -96,7 +96,8 @@ compiler; it runs outside CI.
 runs the model's unit tests and case check, the bench, coverage and mutants at both levels through
 `signoff run --only lock,design,bench,coverage,mutants`, the four-state checks, the partition's flow through global
 placement with its constraint, floorplan and scan checks (each seen to fail on a bad input), and `signoff run --early`
-on both levels. CI runs it through `.ci/run`; on this machine it took 37 minutes (run at bb30ef7).
+on both levels. The function tests and the flow run side by side. CI runs it through `.ci/run`; a clean clone on this
+machine took 14 minutes, with other runs beside it (run at 3bfe53a with this test target).
 
 ## Layout flow and sign-off
 
