@@ -6,7 +6,7 @@ ECO_FROZEN_DB ?= build/icm_slice/final.odb
 ECO_FROZEN_DEF ?= $(ECO_FROZEN_DB:.odb=.def)
 ECO_FROZEN_SYNTH ?= build/icm_slice/1_synth.v
 ECO_SDC = constraints/icm_slice.sdc
-ECO_THREADS = 4
+ECO_THREADS = 8
 
 # The patch replaces about 5,100 cells, and routing only its 8,738 changed nets among the frozen wires had reached 70%
 # of the router's first pass after 45 minutes, with 11,873 violations. The whole partition is routed again from new
@@ -91,4 +91,7 @@ eco-route: eco-patch
 	  --inputs eco/scripts/changes.py $(ECO_BUILD)/eco_frozen.def $(ECO_BUILD)/final.def --vars FILL_CELLS TAP_CELL \
 	  -- $(ECO_ENV) $(PYTHON) eco/scripts/changes.py $(ECO_BUILD)/eco_frozen.def $(ECO_BUILD)/final.def
 	@grep "^changes:" $(ECO_BUILD)/logs/eco_changes.log
+	@$(PYTHON) eco/scripts/frozen_table.py $(ECO_BUILD)/eco_changes.txt $(ECO_BUILD)/frozen.toml
+	@cmp -s $(ECO_BUILD)/frozen.toml signoff/icm_slice_eco.frozen.toml || \
+	  { echo "signoff/icm_slice_eco.frozen.toml is not this patch's: copy $(ECO_BUILD)/frozen.toml"; exit 1; }
 	@grep -h "^10_final" $(ECO_BUILD)/reports/10_final.rpt

@@ -63,12 +63,23 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES OF CHANGED CELLS
+# With ECO_REROUTE all every signal wire goes, as in the frozen partition's
+# repair, where routing only the changed nets stopped on DRT-1231. Nothing is
+# routed again when repair changed no cell.
 set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+if {$::env(ECO_REROUTE) eq "all" && [llength $changed] > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
+    }
+  }
+} else {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
 }
