@@ -96,9 +96,16 @@ Findings
   only with a parser that packs every waiting message. Without the data rule for restricted header borrowers, the shared
   data pool lends more than it holds (``no_data_rule``, R13).
 
-Each counterexample is to become a directed case at the pins. The late change's cases for R2 and R13 in the verification
-plan cover the reserve as first proposed and the data rule. The deadlock case found here, the reserve's limit on data,
-and a return within four cycles of an invert have no directed case yet.
+Each counterexample is a directed case at the pins (Verification plan). The late change's cases ``late_r2`` and
+``late_r13`` cover the reserve as first proposed and the data rule. ``late_deadlock`` plays the deadlock of
+``message_frozen`` with its sizes and needs, and it fails on the frozen RTL, which grants the second request and then
+denies both responses. ``late_beyond_reserve`` plays the counterexample of ``message_beyond_reserve`` and the reserve's
+other bounds. No bounded run can show the deadlock itself, so the case checks the model's answers with the reserve on,
+denials included, over three replays, and that the response is granted once the request's credits are back. It fails on
+a copy of the patched RTL whose reserve also keeps two data credits, and the frozen RTL fails its last part. The frozen
+bench's case ``ecc_invert_among_returns`` writes a single-bit and a double-bit invert while twelve returns to the word
+are in flight. It passes on the frozen RTL. On a copy of the RTL without the pause the returns forward the invert's
+counts, so no corrected error is counted and the double-bit word reads back clean, and the case fails.
 
 Runs
 ----

@@ -29,7 +29,7 @@
    // Played when the run names no +case=NAME[,NAME...]
 @@ -2774,20 +2776,30 @@
                                       "ecc_single_bit,ecc_double_bit,init_once,init_during,window_write,",
-                                      "reset_mid_traffic,ahb_errors,random_traffic"};
+                                      "ecc_invert_among_returns,reset_mid_traffic,ahb_errors,random_traffic"};
  
 -  task automatic test_cases();
 -    string list;

@@ -155,6 +155,18 @@ class Case:
         self.select(ingress, egress, channel)
         self.write(icm.ADDRESS_WINDOW_INVERT, icm.invert_value(bit_a, bit_b), expect)
 
+    def invert_among_returns(self, credit, egress, count, bit_a, bit_b=None):
+        self.select(credit.ingress, egress, credit.channel)
+        for _ in range(count):
+            self.ret(egress, credit)
+        data = icm.invert_value(bit_a, bit_b)
+        response = self.model.invert_among_returns(data)
+        if response != icm.OKAY:
+            raise CaseError(f"{self.name}: invert among returns answers {response}, the case expects OKAY")
+        self.emit(AHB_WRITE, icm.ADDRESS_WINDOW_INVERT, response, data,
+                  f"write {icm.ADDRESS_WINDOW_INVERT:#06x} OKAY, {count} returns in flight")
+        self.drain()
+
     def counters(self, **expect):
         for name, address in COUNTER_NAMES.items():
             self.read(address, expect.get(name, 0))
@@ -506,6 +518,23 @@ def ecc_single_bit(c):
     c.invert(6, 21, 5, 2)
     c.word(6, 21, 5, (20, 0, 200, 0))
     c.counters(corrected=7)
+    c.end()
+
+
+@case
+def ecc_invert_among_returns(c):
+    c.start({3: (10, 100)})
+
+    c.comment("a single-bit invert while twelve returns to its word are in flight: the first behind it corrects it")
+    c.invert_among_returns(R(2, 3, 1, 3), 6, 12, 30)
+    c.word(2, 6, 3, (22, 0, 136, 0))
+    c.counters(corrected=1)
+
+    c.comment("the same with a double-bit invert: the returns behind it are lost and the word stays uncorrectable")
+    c.invert_among_returns(R(4, 3, 1, 3), 7, 12, 5, 50)
+    c.select(4, 7, 3)
+    c.read(icm.ADDRESS_WINDOW_HEADER, response=icm.ERROR)
+    c.read(icm.ADDRESS_WINDOW_DATA, response=icm.ERROR)
     c.end()
 
 
@@ -943,6 +972,101 @@ def late_random(c):
     for port in range(8):
         c.word(port, 28, rng.randrange(4))
     c.counters()
+    c.end()
+
+
+@late_case
+def late_deadlock(c):
+    c.start({0: (0, 1)}, {2: (3, 1)})
+
+    c.comment("two requests to egress 29 in one descriptor: the second would leave one header credit")
+    c.desc(2, [M(29, 0, 1, 1), M(29, 0, 1, 1)], expect=0b01)
+    c.wait(3)
+
+    c.comment("two responses to egress 0 that need two each: the first takes the reserve")
+    c.desc(2, [M(0, 4, 2, 0), M(0, 4, 2, 0)], expect=0b01)
+    c.drain()
+    c.word(2, 29, 0, (0, 1, 0, 0))
+    c.word(2, 0, 4, (0, 2, 0, 0))
+
+    c.comment("the responses drain while the spine link still holds the request's credits")
+    c.ret(0, R(2, 4, 2, 0))
+    c.wait(20)
+    c.desc(2, [M(0, 4, 2, 0)], expect=1)
+    c.drain()
+    c.ret(0, R(2, 4, 2, 0))
+    c.wait(20)
+
+    c.comment("with no response left the spine link returns them, and the replayed request leaves two")
+    c.ret(29, R(2, 0, 1, 1))
+    c.wait(20)
+    c.desc(2, [M(29, 0, 1, 1)], expect=1)
+    c.drain()
+    c.ret(29, R(2, 0, 1, 1))
+    c.wait(20)
+    c.word(2, 29, 0, (0, 0, 1, 0))
+    c.word(2, 0, 4, (0, 0, 0, 0))
+    c.end()
+
+
+@late_case
+def late_beyond_reserve(c):
+    c.start({4: (1, 0), 5: (1, 2), 7: (3, 0)}, {4: (3, 2), 5: (4, 0), 6: (4, 0), 7: (5, 0)})
+
+    c.comment("port 4: a restricted request borrows a data credit, so a response that must borrow two is denied")
+    c.desc(4, [M(28, 0, 1, 1)], expect=1)
+    c.wait(2)
+    c.desc(4, [M(1, 4, 2, 2)], expect=0)
+    c.drain()
+
+    c.comment("a response whose data its channel's dedicated size covers takes the reserve")
+    c.desc(4, [M(1, 5, 2, 2)], expect=1)
+    c.drain()
+    c.ret(1, R(4, 5, 2, 2))
+    c.wait(20)
+
+    c.comment("while the request holds its credits, the first response is denied on every replay")
+    for _ in range(3):
+        c.desc(4, [M(1, 4, 2, 2)], expect=0)
+        c.drain()
+    c.ret(28, R(4, 0, 1, 1))
+    c.wait(20)
+    c.desc(4, [M(1, 4, 2, 2)], expect=1)
+    c.drain()
+    c.word(4, 28, 0, (0, 0, 0, 0))
+    c.word(4, 1, 4, (1, 2, 0, 2))
+    c.word(4, 1, 5, (1, 0, 2, 0))
+
+    c.comment("port 5: two restricted requests leave two header credits")
+    c.desc(5, [M(29, 1, 1, 0), M(29, 1, 1, 0)], expect=0b11)
+    c.drain()
+
+    c.comment("a response that must borrow three is denied on every replay")
+    for _ in range(3):
+        c.desc(5, [M(2, 6, 3, 0)], expect=0)
+        c.drain()
+
+    c.comment("one that borrows two, and one whose three the dedicated count covers, are granted")
+    c.desc(5, [M(2, 6, 2, 0), M(3, 7, 3, 0)], expect=0b11)
+    c.drain()
+    c.ret(2, R(5, 6, 2, 0))
+    c.ret(29, R(5, 1, 2, 0))
+    c.wait(20)
+    c.desc(5, [M(2, 6, 3, 0)], expect=1)
+    c.drain()
+    c.word(5, 29, 1, (0, 0, 0, 0))
+    c.word(5, 2, 6, (0, 3, 0, 0))
+    c.word(5, 3, 7, (0, 0, 0, 0))
+
+    c.comment("a restricted request that borrows three needs a shared header size of five")
+    c.desc(6, [M(30, 2, 3, 0)], expect=0)
+    c.desc(7, [M(30, 2, 3, 0)], expect=1)
+    for _ in range(2):
+        c.drain()
+        c.desc(6, [M(30, 2, 3, 0)], expect=0)
+    c.drain()
+    c.word(6, 30, 2, (0, 0, 0, 0))
+    c.word(7, 30, 2, (0, 3, 0, 0))
     c.end()
 
 

@@ -540,6 +540,7 @@ class Quadrant:
         self.initialized = False
         self.enable_pending = False
         self.counters = Counters()
+        self.counters_open = None
         for port in self.ports:
             port.shared_header = 0
             port.shared_data = 0
@@ -668,6 +669,32 @@ class Quadrant:
             return self.invert(data)
         return OKAY
 
+    # WINDOW_INVERT written while returns to the selected word are still in flight. Where the invert falls among
+    # them is not specified, but the bank pauses four cycles after it, so the first return behind it reads the
+    # inverted codeword from the SRAM. A single-bit invert then ends as if it came after every return: the counts
+    # hold every return, and one corrected error is counted by the time the word is next read through the window.
+    # A double-bit invert drops the returns behind it, and how many that is depends on timing.
+    def invert_among_returns(self, data):
+        port, key = self.select()
+        for other in self.ports:
+            if other is not port and other.settled_by() >= self.now:
+                raise Undetermined(f"port {other.index} has traffic in flight beside an invert among returns")
+        if any(kind != "return" for kind, span in port.busy if span.hi >= self.now):
+            raise Undetermined(f"port {port.index} has a descriptor in flight beside an invert among returns")
+        if any(other_key != key and result.check.hi >= self.now for other_key, result in port.results.items()):
+            raise Undetermined(f"port {port.index} has returns to another word in flight beside the invert")
+
+        self.finish_initialization()
+        response = self.invert(data)
+        if response == OKAY:
+            status = classify(syndrome(port.sram[key]))
+            if status == CORRECTED:
+                self.counters_open = (port.index, key)
+            elif status == UNCORRECTABLE:
+                self.counters_open = "lost"
+        self.blocking_done()
+        return response
+
     def invert(self, data):
         port, key = self.select()
         word, poisoned = port.fetch(key, None, self.counters)
@@ -691,6 +718,8 @@ class Quadrant:
                 raise Undetermined("STATUS read while initialization may still be running")
             return OKAY, int(self.initialized)
         if address in ADDRESS_COUNTERS:
+            if self.counters_open is not None:
+                raise Undetermined("error counters depend on where an invert fell among returns")
             return OKAY, getattr(self.counters, ADDRESS_COUNTERS[address])
         if ADDRESS_DEDICATED <= address < ADDRESS_DEDICATED + 32:
             return OKAY, self.dedicated[(address - ADDRESS_DEDICATED) >> 2]
@@ -702,6 +731,8 @@ class Quadrant:
             self.finish_initialization()
             port, key = self.select()
             word, poisoned = port.fetch(key, None, self.counters)
+            if self.counters_open == (port.index, key):
+                self.counters_open = None
             if poisoned:
                 return ERROR, 0
             port.store(key, None, word, False)

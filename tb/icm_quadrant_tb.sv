@@ -2772,7 +2772,7 @@ module icm_quadrant_tb;
   localparam string DEFAULT_CASES = {"credit_basic,forward_back_to_back,forward_distance,shadow_in_descriptor,",
                                      "shadow_across_descriptors,shadow_chain,shared_contention,saturation,",
                                      "ecc_single_bit,ecc_double_bit,init_once,init_during,window_write,",
-                                     "reset_mid_traffic,ahb_errors,random_traffic"};
+                                     "ecc_invert_among_returns,reset_mid_traffic,ahb_errors,random_traffic"};
 
   task automatic test_cases();
     string list;

@@ -271,6 +271,46 @@ class PoisonTest(unittest.TestCase):
         self.assertEqual(q.ahb_write(icm.ADDRESS_WINDOW_INVERT, icm.invert_value(3)), icm.ERROR)
         self.assertEqual(q.ports[0].sram[(0, 0)], stored)
 
+    def test_single_bit_invert_among_returns(self):
+        q = quadrant({3: (10, 100)})
+        q.ahb_write(icm.ADDRESS_WINDOW, icm.window_address(2, 6, 3))
+        for _ in range(4):
+            q.credit_return(6, R(2, 3, 1, 3))
+        self.assertEqual(q.invert_among_returns(icm.invert_value(30)), icm.OKAY)
+
+        # the corrected error is counted by the time the word is read, wherever the invert fell
+        with self.assertRaises(icm.Undetermined):
+            q.ahb_read(0x10)
+        self.assertEqual(window(q, 2, 6, 3), ((icm.OKAY, 14), (icm.OKAY, 112)))
+        self.assertEqual(q.ahb_read(0x10), (icm.OKAY, 1))
+
+    def test_double_bit_invert_among_returns(self):
+        q = quadrant({3: (10, 100)})
+        q.ahb_write(icm.ADDRESS_WINDOW, icm.window_address(4, 7, 3))
+        for _ in range(4):
+            q.credit_return(7, R(4, 3, 1, 3))
+        self.assertEqual(q.invert_among_returns(icm.invert_value(5, 50)), icm.OKAY)
+        self.assertEqual(window(q, 4, 7, 3), ((icm.ERROR, 0), (icm.ERROR, 0)))
+
+        # the returns behind the invert are lost, and how many depends on timing
+        with self.assertRaises(icm.Undetermined):
+            q.ahb_read(0x1C)
+        q.reset()
+        self.assertEqual(q.ahb_read(0x1C), (icm.OKAY, 0))
+
+    def test_invert_among_other_traffic_is_open(self):
+        q = quadrant({3: (10, 100)})
+        q.ahb_write(icm.ADDRESS_WINDOW, icm.window_address(2, 6, 3))
+        q.credit_return(10, R(2, 3, 1, 3))
+        with self.assertRaises(icm.Undetermined):
+            q.invert_among_returns(icm.invert_value(30))
+
+        q = quadrant({3: (10, 100)})
+        q.ahb_write(icm.ADDRESS_WINDOW, icm.window_address(2, 6, 3))
+        q.descriptor(3, [M(6, 3, 1, 1)])
+        with self.assertRaises(icm.Undetermined):
+            q.invert_among_returns(icm.invert_value(30))
+
 
 # DENIAL SHADOW
 

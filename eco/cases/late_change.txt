@@ -5,3 +5,5 @@ late_dedicated
 late_two_restricted
 late_data_borrower
 late_random
+late_deadlock
+late_beyond_reserve

@@ -54,7 +54,7 @@ where the cells go.
 ## Closed and open
 
 Closed: the specification (doc/interface.rst), plan (doc/plan.rst), design review table (doc/design_review.rst) and
-verification plan (doc/verification.rst); the Python reference model and its 16 directed cases; RTL of both levels at
+verification plan (doc/verification.rst); the Python reference model and its 17 directed cases; RTL of both levels at
 full size; the self-checking bench (eleven runs) with coverage and mutants passing at both levels; constraints for
 `func` and `shift`; scan, clock trees, routing, fill, GDS and views at both levels; full sign-off runs of both levels;
 flat timing across both levels on the sign-off runs' netlists and parasitics; the project's own four-state, scan-shift,
