@@ -36,6 +36,14 @@ flat-timing: $(FLAT_INPUTS)
 	$(FLAT_TIMING) --block-netlist $(FLAT_SLICE_NETLIST) --block-parasitics $(FLAT_SLICE_PARASITICS) \
 	  --out $(FLAT_OUT)
 
+# The late change: the ECO partition's netlist, parasitics and views under the
+# top of the ECO configuration's sign-off run.
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_OUT=build/signoff/icm_slice_eco \
+	  FLAT_TOP_OUT=build/signoff/icm_quadrant_eco FLAT_SLICE_VIEWS=build/icm_slice_eco/icm_slice_ROLE.lib \
+	  FLAT_OUT=$(FLAT_DIR)/eco
+
 # Without parasitics, so only links, constraints and clocks are checked.
 flat-timing-dry: $(FLAT_INPUTS)
 	$(FLAT_TIMING) --block-netlist $(FLAT_SLICE_NETLIST) --block-parasitics $(FLAT_SLICE_PARASITICS) \
