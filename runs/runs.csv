@@ -19,3 +19,4 @@ route_slice_4,icm_slice,routed repair with repair_design (final report),+5.4,0,+
 route_quadrant_5,icm_quadrant,detailed route clean in 7 passes (two-column M2 to M7 stacks),+0.2 (global route),0,+10.0 (global route),0,0 (router),64145,1859e89
 signoff_4,icm_slice,full sign-off of route_slice_4,+5.4,0,+11.6,0,0 (deck),8128,1859e89
 route_slice_5,icm_slice,clean rebuild of route_slice_4 (final report; repeated exactly),+5.4,0,+11.6,0,0 (router),8128,3bfe53a
+route_quadrant_6,icm_quadrant,final on the views of route_slice_5 (router clean in 5 passes),+10.2,0,+8.0,0,0 (router),64147,a24c56b
