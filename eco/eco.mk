@@ -68,3 +68,4 @@ eco-bench: eco-sources
 	@echo "eco-bench: the patched bench passes on the patched RTL, and its late-change run fails on the frozen RTL"
 
 include eco/physical.mk
+include eco/top.mk

@@ -13,6 +13,26 @@ gds = "build/icm_quadrant_eco/final.gds"
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# FROZEN LAYOUT
+# The late change is inside the partition, which the top holds as a black box, so the top's own database is re-timed
+# against the ECO partition's views and kept as it is. make eco-top repairs it only if that timing shows a miss.
+[frozen]
+start = "build/icm_quadrant/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+
+# The re-time adds, moves and reroutes nothing in the top.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/icm_quadrant.sdc"]
