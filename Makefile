@@ -272,23 +272,79 @@ early: gpl
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/5_gpl.odb
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at each corner, netlist, SPEF and an SDC for each mode, of
-# both levels, gathered in one folder for integration.
+# GDS (the top with its partitions merged), netlist, SPEF and an SDC for each
+# mode at both levels, the partition's LEF and Liberty at each corner and its
+# port budgets alone as SDC. The frozen design goes to build/handoff/LEVEL and
+# the ECO design to build/handoff/eco/LEVEL. The kit's extraction rules have
+# one corner, so one SPEF serves SS, TT and FF. Each SDC is then read back on
+# the hand-off netlist and SPEF alone, and a warning fails the hand-off.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_FILES = final.gds final.v $(LEVEL).lef $(LEVEL).spef $(LEVEL)_slow.lib $(LEVEL)_typical.lib $(LEVEL)_fast.lib
-.PHONY: handoff handoff_level
-handoff:
-	$(MAKE) --no-print-directory LEVEL=icm_slice THREADS=$(THREADS_icm_slice) handoff_level
-	$(MAKE) --no-print-directory LEVEL=icm_quadrant THREADS=$(THREADS_icm_quadrant) handoff_level
+HANDOFF_STAGE = $(PYTHON) flow/scripts/stage.py --dir $(HANDOFF_DIR)
+HANDOFF_FILES_icm_slice = final.gds final.v icm_slice.spef icm_slice.lef icm_slice_slow.lib icm_slice_typical.lib \
+  icm_slice_fast.lib
+HANDOFF_FILES_icm_quadrant = final.gds final.v icm_quadrant.spef
+# Fill, decap and tap cells have no Liberty, so the netlist reader makes them
+# black boxes, which is the only warning allowed.
+HANDOFF_PHYSICAL = module (DECAP|FILLER|TAPCELL)[A-Za-z0-9_]* not found
+HANDOFF_BUDGETS = set_units|current_design|create_clock|set_propagated_clock|set_input_delay|set_output_delay|set_driving_cell|set_load
 
-handoff_level: abstract
-	mkdir -p $(HANDOFF_DIR)/$(LEVEL)
-	for name in $(HANDOFF_FILES); do cp $(BUILD)/$$name $(HANDOFF_DIR)/$(LEVEL)/$$name || exit 1; done
+# Files of one level: $(1) level, $(2) its build folder, $(3) its folder under
+# HANDOFF_DIR, $(4) the partition views that the top is timed with.
+define handoff_level
+	mkdir -p $(HANDOFF_DIR)/$(3)
+	for name in $(HANDOFF_FILES_$(1)); do cp $(2)/$$name $(HANDOFF_DIR)/$(3)/$$name || exit 1; done
 	for mode in func shift; do \
-	  env SIGNOFF_MODE=$$mode HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(LEVEL) $(OPENROAD) flow/scripts/handoff_sdc.tcl \
-	    > $(BUILD)/logs/handoff_sdc_$$mode.log 2>&1 || { tail $(BUILD)/logs/handoff_sdc_$$mode.log; exit 1; }; \
+	  $(HANDOFF_STAGE) --name sdc_$(subst /,_,$(3))_$$mode --outputs $(3)/$(1)_$$mode.sdc \
+	    --inputs flow/scripts/handoff_sdc.tcl constraints/$(1).sdc $(2)/final.odb $(2)/$(1).spef \
+	      $(if $(4),$(4)/icm_slice_slow.lib $(4)/icm_slice_fast.lib) \
+	    --vars SLOW_LIBS FAST_LIBS \
+	    -- env LEVEL=$(1) BUILD=$(2) SDC_FILE=constraints/$(1).sdc SIGNOFF_MODE=$$mode \
+	      HANDOFF_SDC=$(HANDOFF_DIR)/$(3)/$(1)_$$mode.sdc EXTRA_SLOW_LIBS=$(if $(4),$(4)/icm_slice_slow.lib) \
+	      EXTRA_FAST_LIBS=$(if $(4),$(4)/icm_slice_fast.lib) $(OPENROAD) flow/scripts/handoff_sdc.tcl || exit 1; \
 	done
-	ls -l $(HANDOFF_DIR)/$(LEVEL)
+	for mode in func shift; do \
+	  log=$(HANDOFF_DIR)/logs/check_$(subst /,_,$(3))_$$mode.log; \
+	  env LEVEL=$(1) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(3)/final.v HANDOFF_SPEF=$(HANDOFF_DIR)/$(3)/$(1).spef \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/$(3)/$(1)_$$mode.sdc EXTRA_SLOW_LIBS=$(if $(4),$(4)/icm_slice_slow.lib) \
+	    $(STA) -no_init -no_splash -exit flow/scripts/handoff_check.tcl > $$log 2>&1 || { tail $$log; exit 1; }; \
+	  if grep -E "^(Warning|Error)" $$log | grep -vE "$(HANDOFF_PHYSICAL)"; then \
+	    echo "$(3)/$(1)_$$mode.sdc does not read alone, see $$log"; exit 1; fi; \
+	done
+endef
+
+# The partition's budgets are the port lines of its SDC.
+define handoff_budgets
+	for mode in func shift; do \
+	  grep -E "^($(HANDOFF_BUDGETS)) " $(HANDOFF_DIR)/$(1)/icm_slice_$$mode.sdc \
+	    > $(HANDOFF_DIR)/$(1)/icm_slice_budgets_$$mode.sdc || exit 1; \
+	done
+endef
+
+.PHONY: handoff handoff-frozen handoff-eco handoff-views handoff-eco-views
+handoff: handoff-frozen handoff-eco
+
+handoff-frozen:
+	$(MAKE) --no-print-directory LEVEL=icm_slice THREADS=$(THREADS_icm_slice) abstract
+	$(MAKE) --no-print-directory LEVEL=icm_quadrant THREADS=$(THREADS_icm_quadrant) gds
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-eco:
+	$(MAKE) --no-print-directory eco-route
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory handoff-eco-views
+
+# Gathering alone, from builds that are already done.
+handoff-views:
+	$(call handoff_level,icm_slice,build/icm_slice,icm_slice,)
+	$(call handoff_budgets,icm_slice)
+	$(call handoff_level,icm_quadrant,build/icm_quadrant,icm_quadrant,build/icm_slice)
+	ls -l $(HANDOFF_DIR)/icm_slice $(HANDOFF_DIR)/icm_quadrant
+
+handoff-eco-views:
+	$(call handoff_level,icm_slice,$(ECO_BUILD),eco/icm_slice,)
+	$(call handoff_budgets,eco/icm_slice)
+	$(call handoff_level,icm_quadrant,$(ECO_TOP_BUILD),eco/icm_quadrant,$(ECO_BUILD))
+	ls -l $(HANDOFF_DIR)/eco/icm_slice $(HANDOFF_DIR)/eco/icm_quadrant
 
 # SIGN-OFF
 # Both levels from their netlists to GDS and views, then the command on each

@@ -453,6 +453,10 @@ the top is placed, the minimum input delays may rise to its measured launch time
 In ``shift`` the partition has half the period like the top. The top's pass-through buffers, about 70 ps, come out of
 the 4,965 ps that such a path leaves, so we do not add them. Flat timing across both levels checks the sums in both modes.
 
+The hand-off carries these budgets as an SDC for each mode (``icm_slice_budgets_func.sdc`` and
+``icm_slice_budgets_shift.sdc``), the port delays, drives and loads of the partition's own SDC with every figure written
+out as a number.
+
 The flow names no mode. It times the ``func`` period with ``scan_en`` left free, so that hold repair also sees the
 shift paths once the chains are stitched, and gives ``scan_en`` the whole cycle, because the clock gates' SE pins need
 about 250 ps of setup at the slow corner. The partition's timing views are written with ``SDC_DRIVING_CELL=0`` in the

@@ -102,14 +102,52 @@ machine took 14 minutes, with other runs beside it (run at 3bfe53a with this tes
 ## Layout flow and sign-off
 
     make signoff                          # both levels to GDS and views, sign-off, flat timing and own checks
-    make handoff                          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+    make handoff                          # hand-off views of the frozen and the ECO design (see Hand-off)
     make LEVEL=icm_slice abstract         # partition to GDS, and its views from the routed database
     make LEVEL=icm_quadrant gds           # top with the four partitions as macros
     make fourstate scan-shift checks      # the project's own checks
     make flat-timing                      # flat timing across both levels, on sign-off's outputs
     make model model-bad                  # the protocol models, and the same models with planted faults
     make eco-sources eco-bench            # the late change's patched sources, and its cases on both designs
+    make eco-route eco-top                # the late change on the routed partition, and the top re-timed with it
 
 Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. Thread
 counts are fixed for each level in `flow/config.mk`, because placement, repair and routing repeat exactly only at the
 same count. `make signoff` takes several hours.
+
+## Hand-off
+
+`make handoff` builds both designs and gathers their views, the frozen design in `build/handoff/LEVEL/` and the ECO
+design in `build/handoff/eco/LEVEL/`. `make handoff-views` and `make handoff-eco-views` only gather, from builds that
+are done. No view is committed.
+
+* Each SDC is written by `write_sdc` from the level's final database, one mode a session, with both corners and the
+  extracted parasitics loaded as sign-off loads them. It sources no file, states its units, and gives every port
+  budget as a number against the register whose clock arrival stands for the mean (`-reference_pin`).
+* The hand-off then reads each SDC back with only the hand-off netlist and SPEF, the kit's Liberty and, at the top,
+  the partition's slow view. Any warning fails it, except the black boxes that the reader makes of fill, decap and
+  tap cells, which have no Liberty.
+* The kit's extraction rules have one corner, so one SPEF for each level serves SS, TT and FF.
+* The ECO top is the frozen top re-timed against the ECO partition's views (`make eco-top`). Its database, DEF,
+  netlist and SPEF are the frozen top's unless that timing shows a miss, and its GDS merges the ECO partition's layout.
+
+| file, in each level's folder | content | frozen design made by | ECO design made by |
+|---|---|---|---|
+| `icm_slice/final.gds` | partition layout | `make LEVEL=icm_slice abstract` | `make eco-route` |
+| `icm_slice/final.v` | partition netlist, routed | same | same |
+| `icm_slice/icm_slice.spef` | partition parasitics | same | same |
+| `icm_slice/icm_slice.lef` | partition abstract | same | same |
+| `icm_slice/icm_slice_{slow,typical,fast}.lib` | partition timing views, SS, TT, FF | same | same |
+| `icm_slice/icm_slice_{func,shift}.sdc` | partition constraints | `make handoff-views` | `make handoff-eco-views` |
+| `icm_slice/icm_slice_budgets_{func,shift}.sdc` | partition port budgets alone (plan, Port budgets) | same | same |
+| `icm_quadrant/final.gds` | top layout, the four partitions merged | `make LEVEL=icm_quadrant gds` | `make eco-top` |
+| `icm_quadrant/final.v` | top netlist, partitions as macros | same | same |
+| `icm_quadrant/icm_quadrant.spef` | top parasitics | same | same |
+| `icm_quadrant/icm_quadrant_{func,shift}.sdc` | top constraints | `make handoff-views` | `make handoff-eco-views` |
+
+State:
+
+| design | state | run |
+|---|---|---|
+| frozen | every file built and gathered; each SDC read back without a warning, the top's `func` at SS with +10.2 ps of setup and +27.7 ps of hold slack, as the flow's final report gives | partition and top rebuilt at ce3da9d, `make handoff-views` |
+| ECO | not built: the ECO partition's route and repair had not finished | none |
