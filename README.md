@@ -149,5 +149,5 @@ State:
 
 | design | state | run |
 |---|---|---|
-| frozen | every file built and gathered; each SDC read back without a warning, the top's `func` at SS with +10.2 ps of setup and +27.7 ps of hold slack, as the flow's final report gives | partition and top rebuilt at ce3da9d, `make handoff-views` |
-| ECO | not built: the ECO partition's route and repair had not finished | none |
+| frozen | every file built and gathered; each SDC read back without a warning, the top's `func` at SS with +10.2 ps of setup and +27.7 ps of hold slack, as the flow's final report gives | route_slice_5, route_quadrant_6, `make handoff-views` |
+| ECO | not built. `make eco-route` stopped in its repair stage (SIGSEGV in `repair_timing`, at SS setup -587.8 ps on the routed patch), so the ECO partition has no final files or views. `make eco-top` copied the frozen top and found its netlist unchanged, and stops at its timing for want of those views | `make eco-route` at ce3da9d, `make eco-top` |
