@@ -42,6 +42,10 @@ foreach inst [$block getInsts] {
 }
 
 # SETUP AND HOLD REPAIR
+# The global router follows the edits incrementally, as in the frozen flow's
+# routed repair. Without it the partition's ECO repair stopped with SIGSEGV in
+# the router's callback when repair_timing resized a cell.
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 
@@ -83,8 +87,7 @@ puts "eco-top: [llength $changed] new or resized cells, [dict size $touched] net
 report_corners eco_top_repaired
 
 # GLOBAL ROUTE
-# The router keeps the nets that still have wires and routes the others.
-global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/reports/eco_top_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_top_congestion.rpt
 global_connect
 
 # DETAILED ROUTE
