@@ -54,8 +54,9 @@ eco-patch: eco-synth
 ECO_VIEW_INPUTS = flow/scripts/abstract.tcl $(ECO_SDC) $(ECO_BUILD)/final.odb $(ECO_BUILD)/icm_slice.spef
 eco-route: eco-patch
 	@$(ECO_STAGE) --name eco_route --outputs eco_route.odb \
-	  --inputs eco/scripts/route.tcl eco/scripts/detail_route.tcl $(ECO_BUILD)/eco_patch.odb \
-	  --vars $(ECO_ROUTE_VARS) MIN_ROUTING_LAYER \
+	  --inputs eco/scripts/route.tcl eco/scripts/detail_route.tcl flow/scripts/report_corners.tcl $(ECO_SDC) \
+	    $(ECO_BUILD)/eco_patch.odb \
+	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) \
 	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/route.tcl
 	@$(ECO_STAGE) --name eco_route_rcx --outputs eco_route.spef \
 	  --inputs eco/scripts/extract.tcl $(ECO_BUILD)/eco_route.odb --vars RCX_RULES \

@@ -40,6 +40,9 @@ foreach inst [$block getInsts] {
 }
 
 # SETUP AND HOLD REPAIR
+# The router follows every move incrementally. Without it the first resize
+# stopped with SIGSEGV in the router's callback (run eco_slice_3).
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 
@@ -90,7 +93,7 @@ dict for {name net} $touched {
 }
 puts "repair: [llength $changed] new or resized cells, [dict size $touched] nets to route again"
 report_corners eco_repaired
-global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/reports/eco_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_repair_congestion.rpt
 global_connect
 
 # DETAILED ROUTE
