@@ -56,14 +56,29 @@ The repair stage stopped in its first setup move with SIGSEGV::
 frozen repair stage brackets its moves with ``global_route -start_incremental`` and ``-end_incremental``. The router's
 callback then meets nets that it does not hold.
 
+Sizing before the route
+-----------------------
+
+A scratch session on the patched database (``eco_patch.odb``, placement parasitics, the three corners) then ran
+``repair_design`` and ``repair_timing -setup``, and the new first part of ``eco/scripts/route.tcl`` repeated it as the
+stage runs it, with the unchanged cells locked while the new and resized ones were legalized::
+
+    stage: eco_patched    slow  setup WNS   -461.6 ps  TNS  -117188.6 ps  hold WNS    -31.5 ps
+    [INFO RSZ-0038] Inserted 77 buffers in 25 nets.
+    [INFO RSZ-0045] Inserted 52 buffers, 7 to split loads.
+    [INFO RSZ-0051] Resized 206 instances: 63 up, 0 up match, 0 down, 143 VT
+    eco_route: 279 new or resized cells before the route
+    stage: eco_sized      slow  setup WNS      6.1 ps  TNS        0.0 ps  hold WNS    -31.5 ps
+
+So the patched logic fits the period once sized, and the miss in the routed patch came from routing unsized cells.
+The check loop's 50 ps were not enough to take the patch without moving or resizing other cells: 206 cells of the
+frozen and patched logic change size, and hold (-31.5 ps at SS, -41.4 ps at FF) is left to the repair on the routed
+database.
+
 What follows
 ------------
 
-* The stage order is wrong for a patch of this size: sizing and buffering belong before the detailed route, at
-  global-route parasitics, so that the router routes the repaired cells once. The next attempt repairs design and
-  setup right after the patch's global route, and keeps the incremental bracket for the hold repair on the routed
-  database.
-* Whether the patched path can meet 1.25 ns at all is not yet known. The frozen logic alone reaches the patch at
-  1,286 ps, about 900 ps after the launching clock, so the new comparators have little room even when sized.
-  The patched synthesis is to be timed on its own before the next route.
+* The ECO now sizes and buffers the patch at placement parasitics before the one detailed route of every net, and the
+  repair on the routed database follows its moves with an incremental global route, as the frozen repair does. The
+  test session was stopped at its global route; the stage itself has not yet run to the end.
 * Not run: the ECO's repair, fill, GDS, views and both ECO sign-off configurations.
