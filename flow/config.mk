@@ -84,11 +84,11 @@ ROUTE_ITERATIONS = 64
 # all: every signal net from its guides; routing only the nets of changed
 # cells stopped with DRT-1231 on a scan flop's SE pin). The partition repairs
 # hold to 12 ps over the SDC, because flat timing reads hold inside a
-# partition 4 to 6 ps worse than the partition alone. A level whose routed
-# slack already meets sign-off takes its final database from the detailed
-# route (ROUTED_STAGE route).
+# partition 4 to 6 ps worse than the partition alone. The top takes the
+# repair too, although its routed slack met sign-off, because one return
+# driver to the partitions reached 326 ps of slew against 320 (signoff_5).
 ROUTED_STAGE_icm_slice = repair
-ROUTED_STAGE_icm_quadrant = route
+ROUTED_STAGE_icm_quadrant = repair
 PORT_BUFFER = BUFx2_ASAP7_75t_R
 REPAIR_SETUP_MARGIN_icm_slice = 5
 REPAIR_SETUP_MARGIN_icm_quadrant = 0

@@ -21,3 +21,6 @@ signoff_4,icm_slice,full sign-off of route_slice_4,+5.4,0,+11.6,0,0 (deck),8128,
 route_slice_5,icm_slice,clean rebuild of route_slice_4 (final report; repeated exactly),+5.4,0,+11.6,0,0 (router),8128,3bfe53a
 route_quadrant_6,icm_quadrant,final on the views of route_slice_5 (router clean in 5 passes),+10.2,0,+8.0,0,0 (router),64147,a24c56b
 eco_slice_3,icm_slice,late change patched and routed clean; repair stopped (SIGSEGV),-587.8,-219515.5,-40.8,0,0 (router),8277,a31d1b8
+signoff_5,icm_slice,full sign-off of route_slice_5 (OPEN: die-area goal),+5.4,0,+11.6,0,0 (deck),8128,ce3da9d
+signoff_5,icm_quadrant,full sign-off of route_quadrant_6 (FAIL: one slew pin),+10.3,0,+8.0,0,0 (deck on 171 of 851 windows),64147,0971173
+signoff_5,flat,flat timing of both sign-off runs,-5.2,-5.2,+8.0,0,n/a,n/a,0971173
