@@ -7,13 +7,16 @@ egress ports return credits through the crossbar. The top, `icm_quadrant`, holds
 (two ports and eight 64x64 register-file macros each) around a spine with the return aggregator and an AHB-Lite register
 block.
 
-![Routed partition icm_slice, run route_slice_4](runs/icm_slice_routed.png)
+![Routed partition icm_slice, run route_slice_5](runs/icm_slice_routed.png)
 
-The design is **not signed off**. The partition was rebuilt with every fix that its sign-off runs called for (runs
-route_slice_2 to route_slice_4), and its sign-off run signoff_4 passes every check; it is open only on the die-area
-goal, which the netlist's size sets (see below). The top routes clean on its new grid (run route_quadrant_5, on the
-views of an earlier partition run) and has not yet been rebuilt on the partition's final views or signed off. Every
-open item is listed in `signoff/pending` and below.
+![Routed top icm_quadrant, run route_quadrant_6](runs/icm_quadrant_routed.png)
+
+The design is **not signed off**. Both levels were rebuilt from a clean checkout (runs route_slice_5 and
+route_quadrant_6) and had full sign-off runs (signoff_5). The partition passes every check and is open only on its
+die-area goal, which the netlist's size sets. The top passes every check but one: a single return driver to the
+partitions is 5.6 ps over the slew limit, because the top took its final database from the detailed route. Flat timing
+passes at FF and in `shift`, and misses by 5.2 ps at SS in `func` on one top path (see Open). The late change routes
+but has not yet been repaired or signed off. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -23,11 +26,11 @@ the full `signoff run` of this commit's data.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| clock, partition | 1.25 ns, setup and hold at SS and FF | setup +5.4 ps SS; hold +11.6 ps FF | signoff_4 of route_slice_4, 1859e89 |
-| clock, top | 1.25 ns | setup +0.1 ps, hold +6.6 ps (partition views) | signoff_1 of route_quadrant_2, 7170f76 |
-| flat timing, both levels | met | func SS setup -2.9 ps, hold -4.1 ps; FF hold -5.6 ps (the partition's own misses) | signoff_1, `make flat-timing`, f60b559 |
-| clock offset between levels | partition mean within 40 ps of the top's | -18.5 and -14.1 ps (SS, flat) | signoff_1, `make flat-timing`, f60b559 |
-| clock slew | 60 ps | partition 42.2 ps at TT, port skew 16.2 ps against 62.5; top passed in signoff_1 | signoff_2, c44d99b |
+| clock, partition | 1.25 ns, setup and hold at SS and FF | setup +5.4 ps SS; hold +11.6 ps FF; latency 356 ps, skew 44 ps (own registers) | signoff_5 of route_slice_5, ce3da9d |
+| clock, top | 1.25 ns | setup +10.3 ps SS, hold +8.0 ps FF (partition views); latency 403 ps, skew 19 ps (own registers) | signoff_5 of route_quadrant_6, 0971173 |
+| flat timing, both levels | met | FF and `shift` pass (FF hold +8.0 ps); func SS setup -5.2 ps on one top path whose budget counts from a partition register flat (see Open) | signoff_5, `make flat-timing`, 0971173 |
+| clock offset between levels | partition mean within 40 ps of the top's | +18.1 to +21.5 ps at SS; flop arrivals 369 to 441 ps in the top and 371 to 479 ps in the partitions (flat) | signoff_5, `make flat-timing`, 0971173 |
+| clock slew | 60 ps | partition 44.0 ps at TT; top passes | signoff_5 |
 | check loop slack | 50 ps | +51.2 ps at the shared pool, +82.7 ps at the result registers, extracted | route_slice_1, 40ad643 |
 | throughput | one descriptor every 2.0 cycles per port | 2.000 (`bench_flit_interval_cycles`) | bench `test=workload`, d488b18 |
 | grant latency | at most 8 cycles | 7 (`bench_grant_latency_cycles`) | bench `test=latency`, d488b18 |
@@ -38,15 +41,15 @@ the full `signoff run` of this commit's data.
 | channels between partitions | at most 10 um | 9.72 um (routed top) | `make checks CHECK_STAGE=final`, f60b559 |
 | SLVT share | at most 35% of cells | 10.5% partition, 12.1% top own, 10.7% in all (routed) | `make checks CHECK_STAGE=final`, f60b559 |
 | scan shift | every chain shifts in order | pass: 4 chains of 6,422 flops in the partition and 4 of 3,415 in the top, routed netlists | `make scan-shift SCAN_STAGE=final` |
-| routing | no DRC marker, no overflow | 0 router violations and no overflow at both levels; sign-off routing passes at the partition | route_slice_4, route_quadrant_5, signoff_4 |
-| DRC | clean | partition passes (signoff_2); top 23,197 V6.S.1-2-3 markers in signoff_1, grid redrawn (run grid_top_1) | signoff_1, signoff_2 |
-| LVS, equivalence, crossings, gate-level simulation | clean | pass at both levels | signoff_1, 7170f76 |
-| power, static IR drop | 1.0% partition, 2.0% top | partition 50.1 mW, 0.54% VDD, 0.47% VSS (signoff_2); top 0.45% VDD, 0.49% VSS on the new grid (`signoff run --only ir` of route_quadrant_5, drop map `runs/icm_quadrant_drop.png`) | signoff_2, route_quadrant_5 |
-| port buffers | a buffer at every port | partition passes, `scan_out[0]` buffered in the scan stitch (signoff_2); the top's stitch does the same for `scan_out[1]` to `[3]` | signoff_2, c44d99b |
-| netlist against RTL | proved | partition passes, registers keep the RTL's names (signoff_2, run rtl_slice_1); top passed in signoff_1 | signoff_2, c44d99b |
-| slew and capacitance | Liberty limits | partition passes (routed repair runs `repair_design`: 2 buffers on 2 nets) | signoff_4 of route_slice_4, 1859e89 |
-| die area (goal) | 15,040 um2 partition, 83,340 um2 top | 15,104 um2 (144.180 x 104.760 um) and 83,628 um2 (366.984 x 227.880 um) | route_slice_4, route_quadrant_5 |
-| cells | about 22,000 per partition, 14,000 top | 39,602 per partition, 24,740 top own (synthesis) | synthesis, 09e3abc |
+| routing | no DRC marker, no overflow | 0 router violations and no overflow at both levels; sign-off routing passes at both | route_slice_5, route_quadrant_6, signoff_5 |
+| DRC | clean | pass at both levels (the top's V6.S.1-2-3 markers of signoff_1 are gone with the redrawn grid) | signoff_5 |
+| LVS, equivalence, crossings, gate-level simulation | clean | pass at both levels | signoff_5 |
+| power, static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 50.1 mW, 0.54% VDD, 0.47% VSS; top 207.6 mW, 1.09% VDD, 1.14% VSS (drop map `runs/icm_quadrant_drop.png`); sums 1.63% VDD, 1.61% VSS | signoff_5 |
+| port buffers | a buffer at every port | pass at both levels (the scan stitch buffers every `scan_out`) | signoff_5 |
+| netlist against RTL | proved | pass at both levels, registers keep the RTL's names (run rtl_slice_1) | signoff_5 |
+| slew and capacitance | Liberty limits | partition passes (routed repair runs `repair_design`); top fails on one pin, 325.6 ps against 320 at SS | signoff_5 |
+| die area (goal) | 15,040 um2 partition, 83,340 um2 top | 15,104 um2 (144.180 x 104.760 um) and 83,628 um2 (366.984 x 227.880 um) | signoff_5 |
+| cells | about 22,000 per partition, 14,000 top | 40,036 per partition, 24,373 top own (synthesis, as sign-off counts them) | signoff_5 |
 
 The sizes and outline are larger than the plan's estimates because the netlist is; the plan (doc/plan.rst) explains
 where the cells go.
@@ -66,21 +69,28 @@ report, a review or a failing test, and the late change goes in as an ECO.
 Open, each in `signoff/pending` with its figure:
 
 * Die area: keeping the RTL's register names (the rtl fix) gives a larger netlist, so the outlines at 54% starting
-  utilization are 15,104 um2 for the partition and 83,628 um2 for the top, against goals of 15,040 and 83,340.
-* Top: its grid is redrawn for V6 spacing and drop (run grid_top_1), and its scan outputs get port buffers in the
-  stitch. Rebuilds on that grid stalled in detailed routing on M3 (route_quadrant_3 and 4) because each M2 to M7
-  supply stack closed about 15 M3 tracks under every strap; with two cut columns a stack (run route_quadrant_5) the
-  router ends clean in seven passes. That database was placed on the views of run route_slice_2; the top is still to
-  be rebuilt on the views of route_slice_4 and signed off, so its DRC, port-buffer and `levels` rows stand from
-  run signoff_1. Its drop on the new grid, read by `signoff run --only ir` on that database, is 0.45% on VDD and
-  0.49% on VSS (3.1 and 3.4 mV, against 3.22% and 3.79% in signoff_1).
-* Flat timing waits for both levels' new sign-off runs. `runs/signoff.csv` (the `record` check) is written from the
-  first passing full run of each level.
+  utilization are 15,104 um2 for the partition and 83,628 um2 for the top, against goals of 15,040 and 83,340. While
+  the partition's run says OPEN for this, the top's `levels` check stays open too.
+* Top slew: `_44525_` (INVx1 driving `slice_ret_data[17]` from the return aggregator to the partitions) reaches
+  325.6 ps against 320 ps at SS in signoff_5. The top now takes the routed repair stage (`repair_design`, setup and
+  hold repair, every net routed again), as the partition does; that build and the top's next sign-off run have not
+  finished.
+* Flat timing, `func` at SS: -5.2 ps from `ahb_haddr[8]` to `ahb_hresp`, a path of the top alone that signs off at
+  +10.3 ps. The top's SDC counts its port budgets from the register nearest the mean clock arrival. Sign-off at the
+  top sees only the top's registers and picks one at 429.0 ps. Flat, the mean takes in the partitions' registers too,
+  which sit 18 to 22 ps later, and the reference becomes a partition register at 444.8 ps. No path inside a partition
+  or across a boundary fails flat (the partitions' hold misses of signoff_1 are gone). The flat script keeps the SDC
+  as written; whether the budgets should count from the top's own registers across both levels is for the
+  specification to settle.
 * The late change: the protocol models (`make model`, `make model-bad`), the reference model switch, the RTL and
-  bench patches and their cases are in, and `make eco-bench` shows the cases failing on the frozen design and passing
-  with the change. The physical ECO (`make eco-route`) patches a copy of the routed partition and ABC proves the
-  patched database equal to the patched synthesis, but its route has not finished, and neither ECO configuration has
-  had a sign-off run. The ECO design's hand-off and release 1.0 are not built.
+  bench patches and their cases (now with the models' deadlock, the reserve's bounds and an invert among returns) are
+  in, and `make eco-bench` shows the cases failing on the frozen design and passing with the change. The physical ECO
+  (`make eco-route`) patched and routed the partition clean (run eco_slice_3), but the unsized patch missed setup by
+  588 ps at SS and its repair stopped with SIGSEGV. Sized at placement parasitics before the route, the same patch
+  meets SS setup (+6.1 ps estimated); the stage now does so, and its route had not finished at the end of this
+  session. Neither ECO configuration has had a sign-off run, and the ECO hand-off and release 1.0 are not built.
+* Not run on this session's data: `make flat-timing-bad`, `make scan-shift` and `make checks` on the routed netlists
+  (the table's figures for those name their earlier runs).
 
 ## Tools
 
