@@ -38,9 +38,9 @@ the full `signoff run` of this commit's data.
 | coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | sign-off coverage, d488b18 |
 | mutants | 85% of 30, 70% of 20 in control | top 30 and 18, partition 26 and 17 | sign-off mutants |
 | partition utilization | 54% starting | 54.0% at floorplan, 57.0% routed | place_1, route_slice_1 |
-| channels between partitions | at most 10 um | 9.72 um (routed top) | `make checks CHECK_STAGE=final`, f60b559 |
-| SLVT share | at most 35% of cells | 10.5% partition, 12.1% top own, 10.7% in all (routed) | `make checks CHECK_STAGE=final`, f60b559 |
-| scan shift | every chain shifts in order | pass: 4 chains of 6,422 flops in the partition and 4 of 3,415 in the top, routed netlists | `make scan-shift SCAN_STAGE=final` |
+| channels between partitions | at most 10 um | 9.72 um (routed top) | `make checks CHECK_STAGE=final` on route_quadrant_6 |
+| SLVT share | at most 35% of cells | 8.2% partition, 9.3% top own, 8.4% in all (routed) | `make checks CHECK_STAGE=final` on route_slice_5 and route_quadrant_6 |
+| scan shift | every chain shifts in order | pass: 4 chains of 6,414 flops in the partition and 4 of 3,412 in the top, routed netlists | `make scan-shift SCAN_STAGE=final` on route_slice_5 and route_quadrant_6 |
 | routing | no DRC marker, no overflow | 0 router violations and no overflow at both levels; sign-off routing passes at both | route_slice_5, route_quadrant_6, signoff_5 |
 | DRC | clean | pass at both levels (the top's V6.S.1-2-3 markers of signoff_1 are gone with the redrawn grid) | signoff_5 |
 | LVS, equivalence, crossings, gate-level simulation | clean | pass at both levels | signoff_5 |
@@ -89,8 +89,7 @@ Open, each in `signoff/pending` with its figure:
   588 ps at SS and its repair stopped with SIGSEGV. Sized at placement parasitics before the route, the same patch
   meets SS setup (+6.1 ps estimated); the stage now does so, and its route had not finished at the end of this
   session. Neither ECO configuration has had a sign-off run, and the ECO hand-off and release 1.0 are not built.
-* Not run on this session's data: `make flat-timing-bad`, `make scan-shift` and `make checks` on the routed netlists
-  (the table's figures for those name their earlier runs).
+* Not run on this session's data: `make scan-shift-bad` and `make checks-bad` (the own checks' bad inputs).
 
 ## Tools
 
