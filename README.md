@@ -106,7 +106,8 @@ runs the model's unit tests and case check, the bench, coverage and mutants at b
 `signoff run --only lock,design,bench,coverage,mutants`, the four-state checks, the partition's flow through global
 placement with its constraint, floorplan and scan checks (each seen to fail on a bad input), and `signoff run --early`
 on both levels. The function tests and the flow run side by side. CI runs it through `.ci/run`; a clean clone on this
-machine took 14 minutes, with other runs beside it (run at 3bfe53a with this test target).
+machine took 14 minutes with other runs beside it, and 22 minutes beside two detailed routes (runs at eac0522 and
+at efb634f).
 
 ## Layout flow and sign-off
 
