@@ -86,7 +86,12 @@ launches 16 ps later::
 Which register the budgets should count from across two levels is not settled by the specification. The flat
 script keeps the SDC as written, so the miss stands in ``signoff/pending`` with its cause.
 
-Not run
--------
+Own checks on the same data
+---------------------------
 
-``make flat-timing-bad``, the scan-shift and own checks on these netlists, and the late change's sign-off runs.
+``make flat-timing-bad`` (40 minutes) found each damage: a cut partition clock (2,476 unclocked registers), a SPEF of
+the wrong level, a SPEF without a net (4 unannotated drivers) and a slow partition clock (offsets of +50.8 ns against
+40 ps). ``make scan-shift SCAN_STAGE=final`` shifts all 4 chains at both levels, and ``make checks CHECK_STAGE=final``
+passes (SLVT share 8.4% in all, 54.00% starting utilization, channels 9.72 um).
+
+Not run: ``make scan-shift-bad`` and ``make checks-bad`` on these netlists, and the late change's sign-off runs.
