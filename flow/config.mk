@@ -87,11 +87,15 @@ ROUTE_ITERATIONS = 64
 # partition 4 to 6 ps worse than the partition alone. The top takes the
 # repair too, although its routed slack met sign-off, because one return
 # driver to the partitions reached 326 ps of slew against 320 (signoff_5).
+# The top repairs setup to 25 ps: flat timing reads its input paths 16 ps
+# worse than the top alone, since the port budgets' reference register moves
+# from a top register to a later partition register (ahb_haddr[8] to
+# ahb_hresp, +10.3 ps alone and -5.2 ps flat in signoff_5).
 ROUTED_STAGE_icm_slice = repair
 ROUTED_STAGE_icm_quadrant = repair
 PORT_BUFFER = BUFx2_ASAP7_75t_R
 REPAIR_SETUP_MARGIN_icm_slice = 5
-REPAIR_SETUP_MARGIN_icm_quadrant = 0
+REPAIR_SETUP_MARGIN_icm_quadrant = 25
 REPAIR_SETUP_MARGIN = $(REPAIR_SETUP_MARGIN_$(LEVEL))
 REPAIR_HOLD_MARGIN_icm_slice = 12
 REPAIR_HOLD_MARGIN_icm_quadrant = 3

@@ -99,6 +99,78 @@ foreach bterm [$block getBTerms] {
 # buffer that drives 115 pins reached 346 ps of slew against 320.
 repair_design
 
+# repair_design judges its own moves on wire-load estimates (EST-0027: the
+# routed parasitics come from SPEF), so it can count a net as repaired and
+# leave it: at the top it left an INVx1 that drives a partition pin at 325.6 ps
+# against 320. Each driver still over a slew or capacitance limit on the
+# extracted parasitics is swapped for the next stronger cell of its family and
+# threshold voltage, until none is over or no stronger cell exists.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "repair: unparsed limit line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc stronger_master {master_name} {
+  if {![regexp {^(.+x)(p?)(\d+)(f?)(_ASAP7_75t_\w+)$} $master_name -> family point size f suffix]} {
+    return ""
+  }
+  set drive [expr {$point eq "p" ? "0.$size" : $size}]
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp "^[string map {. \\.} $family](p?)(\\d+)${f}${suffix}\$" $name -> p2 s2]} {
+        set d2 [expr {$p2 eq "p" ? "0.$s2" : $s2}]
+        if {$d2 > $drive && $d2 < $best_drive} {
+          set best $name
+          set best_drive $d2
+        }
+      }
+    }
+  }
+  return $best
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set pins [limit_violators]
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin_name $pins {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      puts "repair: limit miss at $pin_name, which is no cell pin, left"
+      continue
+    }
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $inst_name]
+    # A miss on a load pin is mended at the net's driver.
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver ne ""} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    }
+    set old [[$inst getMaster] getName]
+    set new [stronger_master $old]
+    if {$new eq ""} {
+      puts "repair: limit miss at $pin_name, no stronger cell than $old"
+      continue
+    }
+    replace_cell [$inst getName] $new
+    puts "repair: limit miss at $pin_name, [$inst getName] $old -> $new"
+  }
+}
+
 # SETUP AND HOLD REPAIR
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
@@ -118,6 +190,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "repair: [llength $changed] new or resized cells"
+# With nothing changed, the routed database stands as it is: the all-net
+# reroute below took 60 minutes at the top for a repair that changed no cell.
+if {[llength $changed] == 0} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  report_corners 9_repair_repaired
+  write_db $::env(BUILD)/9_repair.odb
+  exit
+}
 set_placement_padding -global -left $::env(PAD_DETAIL) -right $::env(PAD_DETAIL)
 detailed_placement
 foreach inst $locked {
