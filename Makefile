@@ -156,7 +156,7 @@ route: grt
 # Setup and hold repair on the extracted routed database, then routing again
 # (REPAIR_REROUTE).
 REPAIR_OPENROAD = openroad -no_init -no_splash -threads $(REPAIR_THREADS) -exit
-export PORT_BUFFER REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN REPAIR_THREADS REPAIR_REROUTE
+export PORT_BUFFER REPAIR_SETUP_MARGIN REPAIR_SETUP_FLAGS REPAIR_HOLD_MARGIN REPAIR_THREADS REPAIR_REROUTE
 repair: route
 	@$(STAGE) --name 9_1_repair_rcx --outputs 9_route.spef \
 	  --inputs flow/scripts/repair_extract.tcl $(BUILD)/9_route.odb --vars LEVEL RCX_RULES \
@@ -164,7 +164,7 @@ repair: route
 	@$(STAGE) --name 9_repair --outputs 9_repair.odb \
 	  --inputs flow/scripts/repair.tcl flow/scripts/report_corners.tcl $(SDC_FILE) $(PARTITION_VIEWS) \
 	    $(EXTRA_FAST_LIBS) $(EXTRA_TYPICAL_LIBS) $(BUILD)/9_route.odb $(BUILD)/9_route.spef \
-	  --vars $(CORNER_KIT_VARS) TYPICAL_LIBS EXTRA_TYPICAL_LIBS PORT_BUFFER REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN \
+	  --vars $(CORNER_KIT_VARS) TYPICAL_LIBS EXTRA_TYPICAL_LIBS PORT_BUFFER REPAIR_SETUP_MARGIN REPAIR_SETUP_FLAGS REPAIR_HOLD_MARGIN \
 	    REPAIR_THREADS REPAIR_REROUTE PAD_DETAIL ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	  -- $(REPAIR_OPENROAD) flow/scripts/repair.tcl
 

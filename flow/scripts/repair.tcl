@@ -172,7 +172,11 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # SETUP AND HOLD REPAIR
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+# REPAIR_SETUP_FLAGS: at the top, a buffering move stopped the stage with
+# RSZ-0074 (no tree from the global routes of a routed net), so the top's
+# setup repair sizes and swaps threshold voltage only.
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  {*}$::env(REPAIR_SETUP_FLAGS)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
