@@ -308,7 +308,8 @@ Partition grid
      - 5.4
 
 The partition routes signals on M2 to M6 and has no shape above M6, so the top can drop onto the M6 supply pins from M7
-anywhere over it. The IR drop inside the partition is not yet analysed (its share is 1.0% of the supply).
+anywhere over it. Static IR drop inside the partition, fed at its M6 pins, is 0.54% on VDD and 0.47% on VSS at
+50.1 mW (run signoff_5), against its share of 1.0% of the supply.
 
 Top grid
 ~~~~~~~~
@@ -350,8 +351,9 @@ whose 16 um pad would leave the die or touch the notch are left out, which leave
 modelled as the points where the M9 straps of its own net pass under its pad (41 points for VDD, 30 for VSS). The flow
 writes these points to ``power_sources.toml`` beside the top's databases, for the sign-off configuration's
 ``power.sources``, and makes the same strap pieces the top's supply pins, because pdngen would stretch pins of its own
-to the die edge and across the south pin band. The drop from the bumps to the partition pins is not yet analysed (its
-share is 2.0%).
+to the die edge and across the south pin band. The drop from the bumps, with the four partitions drawing their
+50.1 mW each, is 1.09% on VDD and 1.14% on VSS (run signoff_5, drop map ``runs/icm_quadrant_drop.png``) against its share
+of 2.0%; with the partition's own drop the sums are 1.63% and 1.61% against 3%.
 
 Clocking
 --------
