@@ -25,3 +25,5 @@ signoff_5,icm_slice,full sign-off of route_slice_5 (OPEN: die-area goal),+5.4,0,
 signoff_5,icm_quadrant,full sign-off of route_quadrant_6 (FAIL: one slew pin),+10.3,0,+8.0,0,0 (deck on 171 of 851 windows),64147,0971173
 signoff_5,flat,flat timing of both sign-off runs,-5.2,-5.2,+8.0,0,n/a,n/a,0971173
 route_quadrant_7,icm_quadrant,routed repair: one slew driver upsized and six cells sized for a 25 ps setup margin (router clean in 8 passes),+33.7,0,+7.9,0,0 (router),64147,d8c8b24
+signoff_6,icm_quadrant,full sign-off of route_quadrant_7 (OPEN: levels and die-area goal),+33.7,0,+7.9,0,0 (deck on 171 of 851 windows),64147,d8c8b24
+signoff_6,flat,flat timing of signoff_5 (partition) and signoff_6 (top),+10.6,0,+8.1,0,n/a,n/a,d8c8b24
