@@ -13,6 +13,10 @@ ECO_THREADS = 8
 # guides instead, as the frozen partition's repair stage does (REPAIR_REROUTE).
 ECO_REROUTE ?= all
 
+# Setup margin of the sizing step on the extracted repair (eco/scripts/trim.tcl).
+ECO_TRIM_MARGIN = 5
+export ECO_TRIM_MARGIN
+
 ECO_ENV = env LEVEL=icm_slice BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) THREADS=$(ECO_THREADS) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_icm_slice) REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN_icm_slice) \
   REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN_icm_slice) EXTRA_LEFS= EXTRA_SLOW_LIBS= EXTRA_FAST_LIBS= EXTRA_TYPICAL_LIBS= \
@@ -66,9 +70,17 @@ eco-route: eco-patch
 	    $(ECO_BUILD)/eco_route.odb $(ECO_BUILD)/eco_route.spef \
 	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) \
 	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/repair.tcl
+	@$(ECO_STAGE) --name eco_repair_rcx --outputs eco_repair.spef \
+	  --inputs eco/scripts/extract_repair.tcl $(ECO_BUILD)/eco_repair.odb --vars RCX_RULES \
+	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/extract_repair.tcl
+	@$(ECO_STAGE) --name eco_trim --outputs eco_trim.odb \
+	  --inputs eco/scripts/trim.tcl eco/scripts/detail_route.tcl flow/scripts/report_corners.tcl $(ECO_SDC) \
+	    $(ECO_BUILD)/eco_repair.odb $(ECO_BUILD)/eco_repair.spef \
+	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) ECO_TRIM_MARGIN \
+	  -- $(ECO_ENV) ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN) $(ECO_OPENROAD) eco/scripts/trim.tcl
 	@$(ECO_STAGE) --name eco_final --outputs final.odb final.def final.v \
-	  --inputs flow/scripts/final.tcl $(ECO_BUILD)/eco_repair.odb --vars FILL_CELLS \
-	  -- $(ECO_ENV) ROUTED_DB=eco_repair.odb $(ECO_OPENROAD) flow/scripts/final.tcl
+	  --inputs flow/scripts/final.tcl $(ECO_BUILD)/eco_trim.odb --vars FILL_CELLS \
+	  -- $(ECO_ENV) ROUTED_DB=eco_trim.odb $(ECO_OPENROAD) flow/scripts/final.tcl
 	@$(ECO_STAGE) --name eco_final_report --outputs icm_slice.spef \
 	  --inputs flow/scripts/final_report.tcl flow/scripts/open_corners.tcl flow/scripts/report_corners.tcl $(ECO_SDC) \
 	    $(ECO_BUILD)/final.odb \

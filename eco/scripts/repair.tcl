@@ -39,14 +39,43 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# SETUP AND HOLD REPAIR
-# The router follows every move incrementally. Without it the first resize
-# stopped with SIGSEGV in the router's callback (run eco_slice_3).
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+# PARASITICS FOR THE REPAIR
+# Every signal wire goes first and the nets are routed globally afresh, so that
+# the repair reads the global routes' parasitics. On the routed database
+# itself it failed twice: read from SPEF, its own moves are judged on
+# wire-load estimates (EST-0027), a resize outside an incremental global
+# route stopped with SIGSEGV (run eco_slice_3), and inside one a buffering
+# move stopped with RSZ-0074, since the routes loaded with a detailed-routed
+# database reach only some of a net's pins. Sized at placement parasitics, the
+# patch read +6.1 ps at SS before its route and -186.9 ps extracted after it,
+# because the patch's nets run between the banks and the shared pool.
+set slow_extracted [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/reports/eco_repair_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_corners eco_repair_grt
+set slow_grt [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+
+# The setup margin takes in what the global routes' estimate reads better
+# than the extraction of the same patch did, up to 60 ps.
+set gap [expr {max(0.0, min(60.0, $slow_grt - $slow_extracted))}]
+set setup_margin [expr {$::env(REPAIR_SETUP_MARGIN) + $gap}]
+puts [format "eco_repair: SS setup %.1f ps extracted, %.1f ps on global routes, setup margin %.1f ps" \
+  $slow_extracted $slow_grt $setup_margin]
+
+# SLEW, CAPACITANCE, SETUP AND HOLD REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
+# Cells that the repair left alone are locked while the placer runs, and the
+# global routes follow the moves incrementally. Every net is then routed in
+# detail from these global routes.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -58,42 +87,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+global_route -start_incremental
 set_placement_padding -global -left $::env(PAD_DETAIL) -right $::env(PAD_DETAIL)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# WIRES OF CHANGED CELLS
-# With ECO_REROUTE all every signal wire goes, as in the frozen partition's
-# repair, where routing only the changed nets stopped on DRT-1231. Nothing is
-# routed again when repair changed no cell.
-set touched [dict create]
-if {$::env(ECO_REROUTE) eq "all" && [llength $changed] > 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-} else {
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "repair: [llength $changed] new or resized cells, [dict size $touched] nets to route again"
-report_corners eco_repaired
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_repair_congestion.rpt
+estimate_parasitics -global_routing
+puts "repair: [llength $changed] new or resized cells, every signal net routed again"
+report_corners eco_repaired
 global_connect
 
 # DETAILED ROUTE
