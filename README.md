@@ -9,14 +9,14 @@ block.
 
 ![Routed partition icm_slice, run route_slice_5](runs/icm_slice_routed.png)
 
-![Routed top icm_quadrant, run route_quadrant_6](runs/icm_quadrant_routed.png)
+![Routed top icm_quadrant, run route_quadrant_7](runs/icm_quadrant_routed.png)
 
 The design is **not signed off**. Both levels were rebuilt from a clean checkout (runs route_slice_5 and
-route_quadrant_6) and had full sign-off runs (signoff_5). The partition passes every check and is open only on its
-die-area goal, which the netlist's size sets. The top passes every check but one: a single return driver to the
-partitions is 5.6 ps over the slew limit, because the top took its final database from the detailed route. Flat timing
-passes at FF and in `shift`, and misses by 5.2 ps at SS in `func` on one top path (see Open). The late change routes
-but has not yet been repaired or signed off. Every open item is listed in `signoff/pending` and below.
+route_quadrant_6), and the top then went through the routed repair stage (route_quadrant_7). The partition's full
+sign-off run (signoff_5) passes every check and is open only on its die-area goal, which the netlist's size sets. The
+top's (signoff_6) passes every check and is open only on its die-area goal and on `levels`, which stays open while the
+partition's run is OPEN. Flat timing passes in `func` and `shift` at SS and FF (signoff_6). The late change is
+described under Open. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -27,10 +27,10 @@ the full `signoff run` of this commit's data.
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | clock, partition | 1.25 ns, setup and hold at SS and FF | setup +5.4 ps SS; hold +11.6 ps FF; latency 356 ps, skew 44 ps (own registers) | signoff_5 of route_slice_5, ce3da9d |
-| clock, top | 1.25 ns | setup +10.3 ps SS, hold +8.0 ps FF (partition views); latency 403 ps, skew 19 ps (own registers) | signoff_5 of route_quadrant_6, 0971173 |
-| flat timing, both levels | met | FF and `shift` pass (FF hold +8.0 ps); func SS setup -5.2 ps on one top path whose budget counts from a partition register flat (see Open) | signoff_5, `make flat-timing`, 0971173 |
-| clock offset between levels | partition mean within 40 ps of the top's | +18.1 to +21.5 ps at SS; flop arrivals 369 to 441 ps in the top and 371 to 479 ps in the partitions (flat) | signoff_5, `make flat-timing`, 0971173 |
-| clock slew | 60 ps | partition 44.0 ps at TT; top passes | signoff_5 |
+| clock, top | 1.25 ns | setup +33.7 ps SS, hold +7.9 ps FF (partition views); latency 402 ps, skew 18 ps (own registers) | signoff_6 of route_quadrant_7, d8c8b24 |
+| flat timing, both levels | met | pass in `func` and `shift` at SS and FF: setup +10.6 ps SS, hold +8.1 ps FF | signoff_5 (partition) and signoff_6 (top), `make flat-timing`, d8c8b24 |
+| clock offset between levels | partition mean within 40 ps of the top's | +19.1 to +20.4 ps at SS, +21.4 to +22.3 ps at FF; flop arrivals 368 to 440 ps in the top and 371 to 477 ps in the partitions at SS (flat) | signoff_6, `make flat-timing`, d8c8b24 |
+| clock slew | 60 ps | partition 44.0 ps at TT (signoff_5); top 16.6 ps (signoff_6) | signoff_5, signoff_6 |
 | check loop slack | 50 ps | +51.2 ps at the shared pool, +82.7 ps at the result registers, extracted | route_slice_1, 40ad643 |
 | throughput | one descriptor every 2.0 cycles per port | 2.000 (`bench_flit_interval_cycles`) | bench `test=workload`, d488b18 |
 | grant latency | at most 8 cycles | 7 (`bench_grant_latency_cycles`) | bench `test=latency`, d488b18 |
@@ -38,17 +38,17 @@ the full `signoff run` of this commit's data.
 | coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | sign-off coverage, d488b18 |
 | mutants | 85% of 30, 70% of 20 in control | top 30 and 18, partition 26 and 17 | sign-off mutants |
 | partition utilization | 54% starting | 54.0% at floorplan, 57.0% routed | place_1, route_slice_1 |
-| channels between partitions | at most 10 um | 9.72 um (routed top) | `make checks CHECK_STAGE=final` on route_quadrant_6 |
-| SLVT share | at most 35% of cells | 8.2% partition, 9.3% top own, 8.4% in all (routed) | `make checks CHECK_STAGE=final` on route_slice_5 and route_quadrant_6 |
-| scan shift | every chain shifts in order | pass: 4 chains of 6,414 flops in the partition and 4 of 3,412 in the top, routed netlists | `make scan-shift SCAN_STAGE=final` on route_slice_5 and route_quadrant_6 |
+| channels between partitions | at most 10 um | 9.72 um (routed top) | `make checks CHECK_STAGE=final` on route_quadrant_7 |
+| SLVT share | at most 35% of cells | 8.2% partition, 9.3% top own, 8.4% in all (routed) | `make checks CHECK_STAGE=final` on route_slice_5 and route_quadrant_7 |
+| scan shift | every chain shifts in order | pass: 4 chains of 6,414 flops in the partition and 4 of 3,412 in the top, routed netlists | `make scan-shift SCAN_STAGE=final` on route_slice_5 and route_quadrant_7 |
 | routing | no DRC marker, no overflow | 0 router violations and no overflow at both levels; sign-off routing passes at both | route_slice_5, route_quadrant_6, signoff_5 |
-| DRC | clean | pass at both levels (the top's V6.S.1-2-3 markers of signoff_1 are gone with the redrawn grid) | signoff_5 |
-| LVS, equivalence, crossings, gate-level simulation | clean | pass at both levels | signoff_5 |
-| power, static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 50.1 mW, 0.54% VDD, 0.47% VSS; top 207.6 mW, 1.09% VDD, 1.14% VSS (drop map `runs/icm_quadrant_drop.png`); sums 1.63% VDD, 1.61% VSS | signoff_5 |
-| port buffers | a buffer at every port | pass at both levels (the scan stitch buffers every `scan_out`) | signoff_5 |
-| netlist against RTL | proved | pass at both levels, registers keep the RTL's names (run rtl_slice_1) | signoff_5 |
-| slew and capacitance | Liberty limits | partition passes (routed repair runs `repair_design`); top fails on one pin, 325.6 ps against 320 at SS | signoff_5 |
-| die area (goal) | 15,040 um2 partition, 83,340 um2 top | 15,104 um2 (144.180 x 104.760 um) and 83,628 um2 (366.984 x 227.880 um) | signoff_5 |
+| DRC | clean | pass at both levels on 171 of 851 windows at the top (the top's V6.S.1-2-3 markers of signoff_1 are gone with the redrawn grid) | signoff_5, signoff_6 |
+| LVS, equivalence, crossings, gate-level simulation | clean | pass at both levels | signoff_5, signoff_6 |
+| power, static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 50.1 mW, 0.54% VDD, 0.47% VSS; top 207.6 mW, 1.09% VDD, 1.14% VSS (drop map `runs/icm_quadrant_drop.png`); sums 1.63% VDD, 1.61% VSS | signoff_5; the top's figures repeat in signoff_6 |
+| port buffers | a buffer at every port | pass at both levels (the scan stitch buffers every `scan_out`) | signoff_5, signoff_6 |
+| netlist against RTL | proved | pass at both levels, registers keep the RTL's names (run rtl_slice_1) | signoff_5, signoff_6 |
+| slew and capacitance | Liberty limits | pass at both levels; the top's one miss of signoff_5 (325.6 ps against 320) is mended by the routed repair stage | signoff_5, signoff_6 |
+| die area (goal) | 15,040 um2 partition, 83,340 um2 top | 15,104 um2 (144.180 x 104.760 um) and 83,628 um2 (366.984 x 227.880 um) | signoff_5, signoff_6 |
 | cells | about 22,000 per partition, 14,000 top | 40,036 per partition, 24,373 top own (synthesis, as sign-off counts them) | signoff_5 |
 
 The sizes and outline are larger than the plan's estimates because the netlist is; the plan (doc/plan.rst) explains
@@ -71,17 +71,6 @@ Open, each in `signoff/pending` with its figure:
 * Die area: keeping the RTL's register names (the rtl fix) gives a larger netlist, so the outlines at 54% starting
   utilization are 15,104 um2 for the partition and 83,628 um2 for the top, against goals of 15,040 and 83,340. While
   the partition's run says OPEN for this, the top's `levels` check stays open too.
-* Top slew: `_44525_` (INVx1 driving `slice_ret_data[17]` from the return aggregator to the partitions) reaches
-  325.6 ps against 320 ps at SS in signoff_5. The top now takes the routed repair stage (`repair_design`, setup and
-  hold repair, every net routed again), as the partition does; that build and the top's next sign-off run have not
-  finished.
-* Flat timing, `func` at SS: -5.2 ps from `ahb_haddr[8]` to `ahb_hresp`, a path of the top alone that signs off at
-  +10.3 ps. The top's SDC counts its port budgets from the register nearest the mean clock arrival. Sign-off at the
-  top sees only the top's registers and picks one at 429.0 ps. Flat, the mean takes in the partitions' registers too,
-  which sit 18 to 22 ps later, and the reference becomes a partition register at 444.8 ps. No path inside a partition
-  or across a boundary fails flat (the partitions' hold misses of signoff_1 are gone). The flat script keeps the SDC
-  as written; whether the budgets should count from the top's own registers across both levels is for the
-  specification to settle.
 * The late change: the protocol models (`make model`, `make model-bad`), the reference model switch, the RTL and
   bench patches and their cases (now with the models' deadlock, the reserve's bounds and an invert among returns) are
   in, and `make eco-bench` shows the cases failing on the frozen design and passing with the change. The physical ECO
@@ -89,7 +78,9 @@ Open, each in `signoff/pending` with its figure:
   588 ps at SS and its repair stopped with SIGSEGV. Sized at placement parasitics before the route, the same patch
   meets SS setup (+6.1 ps estimated); the stage now does so, and its route had not finished at the end of this
   session. Neither ECO configuration has had a sign-off run, and the ECO hand-off and release 1.0 are not built.
-* Not run on this session's data: `make scan-shift-bad` and `make checks-bad` (the own checks' bad inputs).
+* The own checks' bad inputs ran on this data: `make scan-shift-bad` found the two crossed chains (2 of 4 chains FAIL,
+  427 flops out of place each) and `make checks-bad` found the all-SLVT partition, the half-size core and the 15.7 um
+  channel; `make fourstate-bad` and `make flat-timing-bad` ran at signoff_5.
 
 ## Tools
 
@@ -159,5 +150,5 @@ State:
 
 | design | state | run |
 |---|---|---|
-| frozen | every file built and gathered; each SDC read back without a warning, the top's `func` at SS with +10.2 ps of setup and +27.7 ps of hold slack, as the flow's final report gives | route_slice_5, route_quadrant_6, `make handoff-views` |
+| frozen | every file built and gathered; each SDC read back without a warning, the top's `func` at SS with +33.7 ps of setup and +28.4 ps of hold slack and the partition's with +5.4 and +21.3 ps, as the flow's final reports give | route_slice_5, route_quadrant_7, `make handoff-views` |
 | ECO | not built. `make eco-route` stopped in its repair stage (SIGSEGV in `repair_timing`, at SS setup -587.8 ps on the routed patch), so the ECO partition has no final files or views. `make eco-top` copied the frozen top and found its netlist unchanged, and stops at its timing for want of those views | `make eco-route` at ce3da9d, `make eco-top` |
