@@ -70,14 +70,24 @@ Open, each in `signoff/pending` with its figure:
 
 * Die area: keeping the RTL's register names (the rtl fix) gives a larger netlist, so the outlines at 54% starting
   utilization are 15,104 um2 for the partition and 83,628 um2 for the top, against goals of 15,040 and 83,340. While
-  the partition's run says OPEN for this, the top's `levels` check stays open too.
+  the partition's run says OPEN for this, the top's `levels` check stays open too. Not yet tried: the locked outline
+  itself, which this netlist would fill to about 54.25% at the start, inside the own check's tolerance of one point
+  for the row and site grid; it needs both levels rebuilt from the floorplan.
 * The late change: the protocol models (`make model`, `make model-bad`), the reference model switch, the RTL and
   bench patches and their cases (now with the models' deadlock, the reserve's bounds and an invert among returns) are
   in, and `make eco-bench` shows the cases failing on the frozen design and passing with the change. The physical ECO
-  (`make eco-route`) patched and routed the partition clean (run eco_slice_3), but the unsized patch missed setup by
-  588 ps at SS and its repair stopped with SIGSEGV. Sized at placement parasitics before the route, the same patch
-  meets SS setup (+6.1 ps estimated); the stage now does so, and its route had not finished at the end of this
-  session. Neither ECO configuration has had a sign-off run, and the ECO hand-off and release 1.0 are not built.
+  (`make eco-route`) patches, sizes, routes and repairs the partition (run eco_slice_4): sized at placement parasitics
+  the routed patch still missed SS setup by 186.9 ps extracted, because its nets run between the banks and the shared
+  pool; repaired on fresh global routes with a margin for the estimate's gap it came to -29.6 ps extracted, and a
+  sizing step on the extraction (`eco_trim`) reads +5.4 ps at SS and +12.0 ps of FF hold before its reroute of 465
+  nets. That route was still running when this was written, so the ECO partition has no final files, views or
+  sign-off run yet. Neither ECO configuration has had a sign-off run, and the ECO hand-off and release 1.0 are not
+  built.
+* The partition's database of route_slice_5, which signoff_5 judged, was built by the routed repair script as it
+  stood before this session's two changes to it (a swap of drivers still over a slew or capacitance limit, and no
+  reroute when nothing changed). Neither should act at the partition, whose repair changes cells and in which
+  signoff_5 found no slew or capacitance miss, but the partition has not been rebuilt with the changed script, and its
+  repair stage will run again (about 60 minutes) on the next `make` of the partition.
 * The own checks' bad inputs ran on this data: `make scan-shift-bad` found the two crossed chains (2 of 4 chains FAIL,
   427 flops out of place each) and `make checks-bad` found the all-SLVT partition, the half-size core and the 15.7 um
   channel; `make fourstate-bad` and `make flat-timing-bad` ran at signoff_5.
