@@ -15,7 +15,8 @@ ECO_REROUTE ?= all
 
 # Setup margin of the sizing step on the extracted repair (eco/scripts/trim.tcl).
 ECO_TRIM_MARGIN = 5
-export ECO_TRIM_MARGIN
+ECO_TRIM_REROUTE = all
+export ECO_TRIM_MARGIN ECO_TRIM_REROUTE
 
 ECO_ENV = env LEVEL=icm_slice BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) THREADS=$(ECO_THREADS) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_icm_slice) REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN_icm_slice) \
@@ -76,7 +77,7 @@ eco-route: eco-patch
 	@$(ECO_STAGE) --name eco_trim --outputs eco_trim.odb \
 	  --inputs eco/scripts/trim.tcl eco/scripts/detail_route.tcl flow/scripts/report_corners.tcl $(ECO_SDC) \
 	    $(ECO_BUILD)/eco_repair.odb $(ECO_BUILD)/eco_repair.spef \
-	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) ECO_TRIM_MARGIN \
+	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) ECO_TRIM_MARGIN ECO_TRIM_REROUTE \
 	  -- $(ECO_ENV) ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN) $(ECO_OPENROAD) eco/scripts/trim.tcl
 	@$(ECO_STAGE) --name eco_final --outputs final.odb final.def final.v \
 	  --inputs flow/scripts/final.tcl $(ECO_BUILD)/eco_trim.odb --vars FILL_CELLS \

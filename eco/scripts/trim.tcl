@@ -8,8 +8,9 @@ source eco/scripts/detail_route.tcl
 # extraction does (by 97 ps at SS before the repair). This step reads the
 # extracted parasitics of the repaired and routed patch and mends what is
 # left by sizing and threshold-voltage swaps alone: a buffering move on a
-# routed database stopped with RSZ-0074. Only the nets of changed cells are
-# routed again.
+# routed database stopped with RSZ-0074. The nets of changed cells, or every
+# signal net (ECO_TRIM_REROUTE), are routed again. Hold is repaired to the
+# partition's routed margin (REPAIR_HOLD_MARGIN).
 suppress_message STA 1212
 define_corners slow typical fast
 foreach corner {slow typical fast} libs [list $::env(SLOW_LIBS) $::env(TYPICAL_LIBS) $::env(FAST_LIBS)] {
@@ -43,7 +44,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_TRIM_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 
 set changed {}
 set locked {}
@@ -72,11 +73,23 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# ECO_TRIM_REROUTE changed routes only the nets of changed cells. Among the
+# frozen wires that route stopped once with DRT-1231 and then kept 360
+# violations through all 64 passes (metal spacing and shorts against the rails
+# on M1 and M2, around the new hold buffers and the gated clocks' root nets).
+# With all, every signal net is routed again, as the repair stage does.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+if {$::env(ECO_TRIM_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
   }
