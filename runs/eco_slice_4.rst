@@ -73,11 +73,30 @@ had not touched; the stage destroyed the wires of that cell's nets and started a
 
 Routing only the changed cells' nets among the frozen wires is what failed here, as it had in the frozen partition's
 repair (DRT-1231) and in eco_slice_3's first route; the full reroute of the repair stage ended clean in five passes.
-The trim step now routes every signal net again too (``ECO_TRIM_REROUTE = all``), and that run was started on the
-same trim (the sizing and hold buffers repeat exactly). It had not finished when this record was written, so this
-run has no final database, views, frozen table or sign-off run yet.
+The trim step now routes every signal net again too (``ECO_TRIM_REROUTE = all``). Run again on the same trim (the
+sizing and the 162 hold buffers repeated exactly), the router ended clean in six passes (12,573, 3,016, 2,512, 152,
+11, 0); the stage took 88 minutes. Extracted, after fill::
 
-What the change touched, on the database of the repair stage before the trim (``eco/scripts/changes.py`` against the
+    10_final       slow  setup WNS     -2.1 ps  TNS       -2.7 ps  hold WNS     16.5 ps
+    10_final       fast  setup WNS    244.9 ps  TNS        0.0 ps  hold WNS     10.3 ps
+    10_final       area 8356 um2  utilization 58.6%
+
+Two endpoints miss setup at SS by 2.1 and 0.6 ps (``lent_header[3][0]`` of port 0's shared pool to bank 3's
+``result_counts[47]``): the full reroute moved the wires that the trim had sized against. Hold passes at every
+corner with the 12 ps margin, less what the route took.
+
+What the change touched, against the frozen final DEF (``eco_changes``), and the generated [frozen] table, now
+committed as ``signoff/icm_slice_eco.frozen.toml`` and included by ``signoff/icm_slice_eco.toml``::
+
+    changes: 5947 cells added (5096 from the patched logic, 851 by repair)
+    changes: 3452 cells removed, 425 resized, 46 moved
+    changes: 34805 of 46716 nets rerouted
+    frozen table: 3452 removed and 46 moved cells under except
+
+``eco/scripts/frozen_table.py`` first wrote the escaped register names with single backslashes, which TOML refuses
+(``signoff validate``: "Unescaped '\\' in a string"); it now writes JSON strings, which TOML reads as they are.
+
+For comparison, on the database of the repair stage before the trim (``eco/scripts/changes.py`` against the
 frozen final DEF)::
 
     changes: 5785 cells added (5096 from the patched logic, 689 by repair)

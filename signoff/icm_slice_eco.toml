@@ -1,4 +1,4 @@
-include = "signoff/icm_slice_eco.limits.toml"
+include = ["signoff/icm_slice_eco.limits.toml", "signoff/icm_slice_eco.frozen.toml"]
 design = "designs/icm_slice_eco.json"
 
 [files]
@@ -9,6 +9,27 @@ gds = "build/icm_slice_eco/final.gds"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+
+# WHAT THE CHANGE MAY TOUCH
+# The [frozen] table (signoff/icm_slice_eco.frozen.toml, written by eco/scripts/frozen_table.py) keeps ports, pins,
+# pin order, outline, clock tree and the place of every cell that the change does not remove or resize. These goals
+# bound the rest. Cells added: the patched logic's 5,096 cells and its repair and hold buffers; the check loop's 50 ps
+# of setup slack did not carry the patch unsized, so repair adds some 700 cells. Cells moved: only resized cells may
+# shift, since every other cell is locked while the placer runs. Nets rerouted: every signal net is routed again from
+# new global routes (ECO_REROUTE all in eco/physical.mk), because routing only the changed nets among the frozen wires
+# had reached 70% of the router's first pass in 45 minutes with 11,873 violations. That goal is therefore loose: it
+# says only that at least 6,554 of the partition's 46,554 nets keep the wires they had.
+[[goal]]
+figure = "cells_added"
+max = 6500
+
+[[goal]]
+figure = "cells_moved"
+max = 200
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40000
 
 [[mode]]
 name = "func"

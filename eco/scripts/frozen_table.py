@@ -1,3 +1,4 @@
+import json
 import sys
 import textwrap
 
@@ -15,7 +16,8 @@ if not removed and not moved:
 
 
 def names(items):
-    text = ", ".join(f'"{name}"' for name in sorted(set(items)))
+    # JSON strings are TOML basic strings: the backslashes of escaped names are escaped in turn.
+    text = ", ".join(json.dumps(name) for name in sorted(set(items)))
     return "\n".join(textwrap.wrap(text, 116, initial_indent="  ", subsequent_indent="  ", break_on_hyphens=False))
 
 
