@@ -79,10 +79,11 @@ Open, each in `signoff/pending` with its figure:
   (`make eco-route`) patches, sizes, routes and repairs the partition (run eco_slice_4): sized at placement parasitics
   the routed patch still missed SS setup by 186.9 ps extracted, because its nets run between the banks and the shared
   pool; repaired on fresh global routes with a margin for the estimate's gap it came to -29.6 ps at SS and -2.8 ps of
-  FF hold extracted. A sizing step on the extraction (`eco_trim`, 202 cells) reads +5.4 ps at SS and +12.0 ps of FF
-  hold, but its reroute of only the changed cells' 465 nets left 360 router violations; it now routes every net again,
-  and that run had not finished when this was written. So the ECO partition has no final files, views, frozen table
-  or sign-off run yet, `make eco-top` waits for its views, and the ECO hand-off and release 1.0 are not built.
+  FF hold extracted. A sizing step on the extraction (`eco_trim`, 202 cells, then every net routed again after a
+  partial reroute left 360 router violations) routed clean at -2.1 ps of SS setup on two endpoints (TNS -2.7 ps) and
+  +10.3 ps of FF hold extracted. The change added 5,947 cells (5,096 of the patched logic), removed 3,452, resized
+  425, moved 46 and rerouted 34,805 of 46,716 nets; the generated [frozen] table is committed. `make eco-top`, the
+  ECO top's sign-off, ECO flat timing, the ECO hand-off and release 1.0 are not done.
 * The partition's database of route_slice_5, which signoff_5 judged, was built by the routed repair script as it
   stood before this session's two changes to it (a swap of drivers still over a slew or capacitance limit, and no
   reroute when nothing changed). Neither should act at the partition, whose repair changes cells and in which
@@ -161,4 +162,4 @@ State:
 | design | state | run |
 |---|---|---|
 | frozen | every file built and gathered; each SDC read back without a warning, the top's `func` at SS with +33.7 ps of setup and +28.4 ps of hold slack and the partition's with +5.4 and +21.3 ps, as the flow's final reports give | route_slice_5, route_quadrant_7, `make handoff-views` |
-| ECO | not built. `make eco-route` has not yet ended clean: in run eco_slice_4 the repaired patch routed clean at -29.6 ps SS extracted, and the sizing step after it left 360 router violations with a partial reroute (now a full one), so the ECO partition has no final files or views. `make eco-top` copied the frozen top and found its netlist unchanged, and stops at its timing for want of those views | eco_slice_4, `make eco-top` |
+| ECO | partition built (`make eco-route`, run eco_slice_4: final files and views, SS setup -2.1 ps extracted); its hand-off files not gathered; `make eco-top` not run on these views, so the ECO top has no final files | eco_slice_4 |
