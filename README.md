@@ -82,8 +82,12 @@ Open, each in `signoff/pending` with its figure:
   FF hold extracted. A sizing step on the extraction (`eco_trim`, 202 cells, then every net routed again after a
   partial reroute left 360 router violations) routed clean at -2.1 ps of SS setup on two endpoints (TNS -2.7 ps) and
   +10.3 ps of FF hold extracted. The change added 5,947 cells (5,096 of the patched logic), removed 3,452, resized
-  425, moved 46 and rerouted 34,805 of 46,716 nets; the generated [frozen] table is committed. `make eco-top`, the
-  ECO top's sign-off, ECO flat timing, the ECO hand-off and release 1.0 are not done.
+  425, moved 46 and rerouted 34,805 of 46,716 nets; the generated [frozen] table is committed. Its first sign-off run
+  (signoff_7) FAILs on setup (-2.1 ps, two endpoints), on 31 slew pins of the patch (341 ps against 320), on six clock
+  buffers that the repair swapped from L to SL (frozen clock tree), and on the missing `--record` row; the bench with
+  the late-change cases, equivalence, gate-level simulation, DRC, LVS and IR pass. The fixes are named in the run
+  record and not yet made. `make eco-top`, the ECO top's sign-off, ECO flat timing, the ECO hand-off and release 1.0
+  are not done.
 * The partition's database of route_slice_5, which signoff_5 judged, was built by the routed repair script as it
   stood before this session's two changes to it (a swap of drivers still over a slew or capacitance limit, and no
   reroute when nothing changed). Neither should act at the partition, whose repair changes cells and in which
