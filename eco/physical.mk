@@ -13,10 +13,13 @@ ECO_THREADS = 8
 # guides instead, as the frozen partition's repair stage does (REPAIR_REROUTE).
 ECO_REROUTE ?= all
 
-# Setup margin of the sizing step on the extracted repair (eco/scripts/trim.tcl).
-ECO_TRIM_MARGIN = 5
+# Setup margin of the sizing step on the extracted repair (eco/scripts/trim.tcl), and the slew limit in ps that
+# stands below the library's 320 ps in that step alone. The full reroute after the trim cost 7.5 ps of setup and
+# raised 31 pins to 341 ps in run eco_slice_4 (5 ps margin, no slew step), so both leave room for it.
+ECO_TRIM_MARGIN = 20
+ECO_TRIM_SLEW_LIMIT = 290
 ECO_TRIM_REROUTE = all
-export ECO_TRIM_MARGIN ECO_TRIM_REROUTE
+export ECO_TRIM_MARGIN ECO_TRIM_SLEW_LIMIT ECO_TRIM_REROUTE
 
 ECO_ENV = env LEVEL=icm_slice BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) THREADS=$(ECO_THREADS) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_icm_slice) REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN_icm_slice) \
@@ -75,10 +78,12 @@ eco-route: eco-patch
 	  --inputs eco/scripts/extract_repair.tcl $(ECO_BUILD)/eco_repair.odb --vars RCX_RULES \
 	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/extract_repair.tcl
 	@$(ECO_STAGE) --name eco_trim --outputs eco_trim.odb \
-	  --inputs eco/scripts/trim.tcl eco/scripts/detail_route.tcl flow/scripts/report_corners.tcl $(ECO_SDC) \
-	    $(ECO_BUILD)/eco_repair.odb $(ECO_BUILD)/eco_repair.spef \
-	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) ECO_TRIM_MARGIN ECO_TRIM_REROUTE \
-	  -- $(ECO_ENV) ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN) $(ECO_OPENROAD) eco/scripts/trim.tcl
+	  --inputs eco/scripts/trim.tcl eco/scripts/limits.tcl eco/scripts/detail_route.tcl \
+	    flow/scripts/report_corners.tcl $(ECO_SDC) $(ECO_BUILD)/eco_repair.odb $(ECO_BUILD)/eco_repair.spef \
+	    $(ECO_BUILD)/eco_frozen.def \
+	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) ECO_TRIM_MARGIN ECO_TRIM_SLEW_LIMIT ECO_TRIM_REROUTE \
+	  -- $(ECO_ENV) ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN) ECO_TRIM_SLEW_LIMIT=$(ECO_TRIM_SLEW_LIMIT) \
+	    ECO_FROZEN_DEF=$(ECO_BUILD)/eco_frozen.def $(ECO_OPENROAD) eco/scripts/trim.tcl
 	@$(ECO_STAGE) --name eco_final --outputs final.odb final.def final.v \
 	  --inputs flow/scripts/final.tcl $(ECO_BUILD)/eco_trim.odb --vars FILL_CELLS \
 	  -- $(ECO_ENV) ROUTED_DB=eco_trim.odb $(ECO_OPENROAD) flow/scripts/final.tcl

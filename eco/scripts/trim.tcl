@@ -1,14 +1,18 @@
 read_db $::env(BUILD)/eco_repair.odb
 source flow/scripts/report_corners.tcl
 source eco/scripts/detail_route.tcl
+source eco/scripts/limits.tcl
 
 # SIZING ON THE EXTRACTED REPAIR
 # The repair stage works on the global routes' parasitics, which read the
 # patch's nets between the banks and the shared pool better than their
 # extraction does (by 97 ps at SS before the repair). This step reads the
 # extracted parasitics of the repaired and routed patch and mends what is
-# left by sizing and threshold-voltage swaps alone: a buffering move on a
-# routed database stopped with RSZ-0074. The nets of changed cells, or every
+# left by sizing and threshold-voltage swaps: a buffering move of
+# repair_timing on a routed database stopped with RSZ-0074. The only buffers
+# added here are hold buffers and those on a net over the slew limit whose
+# driver has no stronger cell (eco/scripts/limits.tcl). The nets of changed
+# cells, or every
 # signal net (ECO_TRIM_REROUTE), are routed again. Hold is repaired to the
 # partition's routed margin (REPAIR_HOLD_MARGIN).
 suppress_message STA 1212
@@ -41,10 +45,86 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# FROZEN CLOCK TREE
+# The repair stage's repair_timing swapped six clock-tree cells from L or R to
+# SL while it repaired setup paths whose capture clock runs through them (run
+# signoff_7), and the patch adds no flops, so the frozen clock tree must stand.
+# Every cell that drives a clock net gets its master in the frozen database
+# back (a threshold-voltage swap keeps the footprint), and it and the clock
+# nets are dont_touch until the database is written.
+set frozen_masters [dict create]
+set handle [open $::env(ECO_FROZEN_DEF)]
+set in_components 0
+while {[gets $handle line] >= 0} {
+  if {[regexp {^COMPONENTS } $line]} {
+    set in_components 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+    dict set frozen_masters [string map {\\ {}} $name] $master
+  }
+}
+close $handle
+if {[dict size $frozen_masters] == 0} {
+  error "eco_trim: no components read from $::env(ECO_FROZEN_DEF)"
+}
+set clock_cells {}
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend clock_cells [$iterm getInst]
+    }
+  }
+}
+set restored 0
+foreach inst [lsort -unique $clock_cells] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $frozen_masters $name]} {
+    error "eco_trim: clock-tree cell $name is not in the frozen database"
+  }
+  set frozen [dict get $frozen_masters $name]
+  if {[[$inst getMaster] getName] ne $frozen} {
+    puts "eco_trim: clock-tree cell $name [[$inst getMaster] getName] -> $frozen, as frozen"
+    replace_cell [$inst getName] $frozen
+    incr restored
+  }
+  $inst setDoNotTouch 1
+}
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+puts "eco_trim: [llength [lsort -unique $clock_cells]] clock-tree cells on [llength $clock_nets] clock nets dont_touch,\
+  $restored given their frozen masters back"
+report_corners eco_trim_clock
+proc clear_dont_touch {} {
+  foreach inst $::clock_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $::clock_nets {
+    $net setDoNotTouch 0
+  }
+}
+
+# REPAIR
+# The full reroute below moves the wires that this step sizes against: the
+# trim of run eco_slice_4 read +5.4 ps at SS before it and -2.1 ps after it.
+# ECO_TRIM_MARGIN covers that step. For the same reason (31 pins up to 341 ps
+# against the library's 320 ps after the reroute) a design slew limit of
+# ECO_TRIM_SLEW_LIMIT stands below the library's in this session alone.
 global_route -start_incremental
+puts "eco_trim: [repair_limits eco_trim] drivers swapped for the library limits"
+set_max_transition $::env(ECO_TRIM_SLEW_LIMIT) [current_design]
+puts "eco_trim: [repair_limits eco_trim 1] drivers swapped for $::env(ECO_TRIM_SLEW_LIMIT) ps"
 repair_timing -setup -setup_margin $::env(ECO_TRIM_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+puts "eco_trim: [repair_limits eco_trim 1] drivers swapped for $::env(ECO_TRIM_SLEW_LIMIT) ps after the timing repair"
+clear_dont_touch
 
 set changed {}
 set locked {}
