@@ -350,10 +350,15 @@ handoff-eco-views:
 # Both levels from their netlists to GDS and views, then the command on each
 # level and the project's own checks on the routed data. Every step runs
 # whatever the one before it gave, and the target fails if any step failed.
+# The command runs with the release bars (SIGNOFF_FLAGS), on the frozen and the
+# ECO design; flat timing runs for both.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_STEPS = signoff-build signoff-icm_slice signoff-icm_quadrant flat-timing flat-timing-bad fourstate \
-  fourstate-bad signoff-scan scan-shift-bad signoff-checks checks-bad
-.PHONY: signoff signoff-build signoff-icm_slice signoff-icm_quadrant signoff-scan signoff-checks
+  fourstate-bad signoff-scan scan-shift-bad signoff-checks checks-bad signoff-icm_slice_eco signoff-icm_quadrant_eco \
+  flat-timing-eco
+.PHONY: signoff signoff-build signoff-icm_slice signoff-icm_quadrant signoff-icm_slice_eco signoff-icm_quadrant_eco
+.PHONY: signoff-scan signoff-checks
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -371,8 +376,8 @@ signoff-build:
 	  { echo "signoff/icm_quadrant.power.toml is not the grid's: copy build/icm_quadrant/power_sources.toml"; exit 1; }
 	$(MAKE) --no-print-directory handoff
 
-signoff-icm_slice signoff-icm_quadrant: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS)
+signoff-icm_slice signoff-icm_quadrant signoff-icm_slice_eco signoff-icm_quadrant_eco: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scan:
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final

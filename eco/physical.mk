@@ -105,6 +105,12 @@ eco-route: eco-patch
 	@$(ECO_STAGE) --name eco_view_typical --outputs icm_slice_typical.lib --inputs $(ECO_VIEW_INPUTS) \
 	  --vars $(ECO_KIT_VARS) -- $(ECO_ENV) VIEW_CORNER=typical $(ECO_OPENROAD) flow/scripts/abstract.tcl
 
+# Picture of the routed ECO partition, committed with the run records.
+	@$(ECO_STAGE) --name eco_images --outputs icm_slice_routed.png \
+	  --inputs flow/scripts/images_routed.py $(ECO_BUILD)/final.def --vars $(ECO_KIT_VARS) \
+	  -- $(ECO_ENV) ROUTED_ONLY=1 klayout -b -r flow/scripts/images_routed.py
+	cp $(ECO_BUILD)/icm_slice_routed.png runs/icm_slice_eco_routed.png
+
 # What the change touched, against the frozen final database.
 	@$(ECO_STAGE) --name eco_changes --outputs eco_changes.txt \
 	  --inputs eco/scripts/changes.py $(ECO_BUILD)/eco_frozen.def $(ECO_BUILD)/final.def --vars FILL_CELLS TAP_CELL \

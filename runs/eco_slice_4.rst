@@ -59,9 +59,6 @@ the partition's hold margin (12 ps), and routes again only the nets of changed c
     stage: eco_trimmed    slow  setup WNS      5.4 ps  TNS        0.0 ps  hold WNS     17.8 ps
     stage: eco_trimmed    fast  setup WNS    243.4 ps  TNS        0.0 ps  hold WNS     12.0 ps
 
-The router's third pass stopped with DRT-1231 on a queue flop's SE pin that the trim had not touched; the stage
-destroyed the wires of that cell's nets and started the route again, as ``eco/scripts/detail_route.tcl`` does.
-
 That route did not end clean. The router's third pass stopped with DRT-1231 on a queue flop's SE pin that the trim
 had not touched; the stage destroyed the wires of that cell's nets and started again, as
 ``eco/scripts/detail_route.tcl`` does, and the router then kept 360 violations through all 64 passes::

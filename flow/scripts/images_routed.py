@@ -43,6 +43,11 @@ view.zoom_fit()
 save(view, os.path.join(build, f"{level}_routed.png"), view.cellview(0).layout().top_cell().dbbox())
 
 # CONGESTION
+# The late change's picture (ROUTED_ONLY=1) has no map: its route was not
+# judged on a global-route map of its own.
+if env.get("ROUTED_ONLY") == "1":
+    raise SystemExit(0)
+
 # Five bands of gcell usage, from green (under half) to red (over capacity).
 bands = [(0.5, 0x2e7d32), (0.7, 0x9ccc65), (0.85, 0xfdd835), (1.0, 0xfb8c00), (float("inf"), 0xc62828)]
 layout = pya.Layout()
