@@ -35,3 +35,21 @@ icm_slice,setup_slack_ns,0.00539
 icm_slice,synth_cells,40036
 icm_slice,timed_endpoints,27228
 icm_slice,wire_length_um,287222
+icm_slice_eco,bench_cycles,20626
+icm_slice_eco,bench_flit_interval_cycles,2
+icm_slice_eco,bench_grant_latency_cycles,7
+icm_slice_eco,bench_return_latency_cycles,8
+icm_slice_eco,bench_workload_end_ns,8958
+icm_slice_eco,bench_workload_start_ns,5208
+icm_slice_eco,cell_area_um2,6392.5
+icm_slice_eco,core_area_um2,14264.5
+icm_slice_eco,die_area_um2,15104.3
+icm_slice_eco,excepted_endpoints,0
+icm_slice_eco,exceptions,2
+icm_slice_eco,hold_slack_ns,0.010522
+icm_slice_eco,period_ns,1.25
+icm_slice_eco,power_mw,50.2921
+icm_slice_eco,setup_slack_ns,0.015622
+icm_slice_eco,synth_cells,40751
+icm_slice_eco,timed_endpoints,27228
+icm_slice_eco,wire_length_um,357931
