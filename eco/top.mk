@@ -1,7 +1,7 @@
 # TOP WITH THE ECO PARTITION
 # The late change is inside the partition, which the top holds as a black box, so the top is re-timed against the ECO
-# partition's views and not built again. Its database is repaired only if that timing shows a miss. Every step runs
-# on the top's settings, whatever LEVEL says.
+# partition's views and not built again, and its database takes the ECO partition's abstract. It is repaired only if
+# that timing shows a miss. Every step runs on the top's settings, whatever LEVEL says.
 ECO_TOP_BUILD ?= build/icm_quadrant_eco
 ECO_TOP_FROZEN ?= build/icm_quadrant
 ECO_TOP_VIEWS ?= build/icm_slice_eco
@@ -21,7 +21,7 @@ ECO_TOP_KIT_VARS = TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS RC_TCL DONT_U
 # The repair, if one is needed, works in a folder of its own, so that the final files are always copied from one
 # place or the other and a stale stamp never passes for the other way's result.
 ECO_TOP_REPAIR = $(ECO_TOP_BUILD)/repair
-ECO_TOP_REPAIR_ENV = $(ECO_TOP_ENV) BUILD=$(ECO_TOP_REPAIR) ECO_TOP_DB=$(ECO_TOP_BUILD)/eco_frozen.odb \
+ECO_TOP_REPAIR_ENV = $(ECO_TOP_ENV) BUILD=$(ECO_TOP_REPAIR) ECO_TOP_DB=$(ECO_TOP_BUILD)/eco_base.odb \
   ECO_TOP_SPEF=$(ECO_TOP_BUILD)/eco_frozen.spef REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN_icm_quadrant) \
   REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN_icm_quadrant)
 ECO_TOP_REPAIR_STAGE = $(PYTHON) flow/scripts/stage.py --dir $(ECO_TOP_REPAIR)
@@ -41,6 +41,12 @@ eco-top-timing:
 	    && cp $(ECO_TOP_FROZEN)/final.v $(ECO_TOP_BUILD)/eco_frozen.v \
 	    && cp $(ECO_TOP_FROZEN)/icm_quadrant.spef $(ECO_TOP_BUILD)/eco_frozen.spef"
 
+# The frozen top read again with the ECO partition's abstract (eco/scripts/top_base.tcl).
+	@$(ECO_TOP_STAGE) --name eco_top_base --outputs eco_base.odb \
+	  --inputs eco/scripts/top_base.tcl $(ECO_TOP_BUILD)/eco_frozen.def $(ECO_TOP_VIEWS)/icm_slice.lef \
+	  --vars TECH_LEF SC_LEFS MACRO_LEFS \
+	  -- $(ECO_TOP_ENV) $(ECO_TOP_OPENROAD) eco/scripts/top_base.tcl
+
 # NETLIST
 	@$(ECO_TOP_STAGE) --name eco_top_synth --outputs 1_synth.v \
 	  --inputs eco/scripts/top_netlist.sh rtl eco/rtl.patch $(SYNTH_SCRIPT) $(ECO_TOP_FROZEN)/1_synth.v \
@@ -52,7 +58,7 @@ eco-top-timing:
 	@for mode in func shift; do \
 	  $(ECO_TOP_STAGE) --name eco_top_timing_$$mode --outputs eco_top_timing_$$mode.txt \
 	    --inputs eco/scripts/top_timing.tcl flow/scripts/report_corners.tcl $(ECO_TOP_SDC) $(ECO_TOP_LIBS) \
-	      $(ECO_TOP_BUILD)/eco_frozen.odb $(ECO_TOP_BUILD)/eco_frozen.spef \
+	      $(ECO_TOP_BUILD)/eco_base.odb $(ECO_TOP_BUILD)/eco_frozen.spef \
 	    --vars $(ECO_TOP_KIT_VARS) \
 	    -- $(ECO_TOP_ENV) SIGNOFF_MODE=$$mode $(ECO_TOP_OPENROAD) eco/scripts/top_timing.tcl || exit 1; \
 	done
@@ -80,10 +86,10 @@ eco-top: eco-top-timing
 eco-top-kept:
 	@$(ECO_TOP_STAGE) --name eco_top_final --outputs final.odb final.def final.v icm_quadrant.spef \
 	  --inputs $(ECO_TOP_BUILD)/eco_top_timing_func.txt $(ECO_TOP_BUILD)/eco_top_timing_shift.txt \
-	    $(ECO_TOP_BUILD)/eco_frozen.odb $(ECO_TOP_BUILD)/eco_frozen.def $(ECO_TOP_BUILD)/eco_frozen.v \
+	    $(ECO_TOP_BUILD)/eco_base.odb $(ECO_TOP_BUILD)/eco_frozen.def $(ECO_TOP_BUILD)/eco_frozen.v \
 	    $(ECO_TOP_BUILD)/eco_frozen.spef \
 	  -- sh -c "echo 'eco-top: no setup or hold miss at SS or FF in func or shift, so the frozen top is taken as it is' \
-	    && cp $(ECO_TOP_BUILD)/eco_frozen.odb $(ECO_TOP_BUILD)/final.odb \
+	    && cp $(ECO_TOP_BUILD)/eco_base.odb $(ECO_TOP_BUILD)/final.odb \
 	    && cp $(ECO_TOP_BUILD)/eco_frozen.def $(ECO_TOP_BUILD)/final.def \
 	    && cp $(ECO_TOP_BUILD)/eco_frozen.v $(ECO_TOP_BUILD)/final.v \
 	    && cp $(ECO_TOP_BUILD)/eco_frozen.spef $(ECO_TOP_BUILD)/icm_quadrant.spef"
@@ -96,7 +102,7 @@ eco-top-repaired:
 	@mkdir -p $(ECO_TOP_REPAIR)
 	@$(ECO_TOP_REPAIR_STAGE) --name eco_top_repair --outputs eco_top_repair.odb \
 	  --inputs eco/scripts/top_repair.tcl eco/scripts/detail_route.tcl flow/scripts/report_corners.tcl $(ECO_TOP_SDC) \
-	    $(ECO_TOP_LIBS) $(ECO_TOP_BUILD)/eco_frozen.odb $(ECO_TOP_BUILD)/eco_frozen.spef \
+	    $(ECO_TOP_LIBS) $(ECO_TOP_BUILD)/eco_base.odb $(ECO_TOP_BUILD)/eco_frozen.spef \
 	  --vars $(ECO_TOP_KIT_VARS) GRT_ADJUSTMENT PAD_DETAIL ROUTE_ITERATIONS ANTENNA_ITERATIONS \
 	  -- $(ECO_TOP_REPAIR_ENV) $(ECO_TOP_OPENROAD) eco/scripts/top_repair.tcl
 	@$(ECO_TOP_REPAIR_STAGE) --name eco_top_fill --outputs final.odb final.def final.v \

@@ -16,8 +16,8 @@ model = ["macros/fakeregfile_64x64.v"]
 # FROZEN LAYOUT
 # The late change is inside the partition, which the top holds as a black box, so the top's own database is re-timed
 # against the ECO partition's views and kept as it is. make eco-top repairs it only if that timing shows a miss.
-# The start is the frozen top's DEF, written from its final database, because without a repair the ECO top's database
-# is that database byte for byte, and sign-off refuses a start that is the final layout itself.
+# The start is the frozen top's DEF. Without a repair the ECO top's database is that DEF read with the ECO partition's
+# abstract, whose obstructions reach nearer the partition's edges than the frozen abstract's.
 [frozen]
 start = "build/icm_quadrant/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]

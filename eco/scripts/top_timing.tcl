@@ -1,4 +1,4 @@
-read_db $::env(BUILD)/eco_frozen.odb
+read_db $::env(BUILD)/eco_base.odb
 source flow/scripts/report_corners.tcl
 
 # CORNERS
