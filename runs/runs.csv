@@ -33,3 +33,4 @@ eco_slice_4 (full),icm_slice,trim with every net routed again (router clean in 6
 signoff_7,icm_slice_eco,full sign-off of eco_slice_4 (FAIL: setup 2 endpoints, 31 slew pins, 6 clock buffers swapped, no record row),-2.1,-2.7,+10.3,0,0 (deck),8356,95dbd62
 eco_slice_5,icm_slice,trim with the frozen clock tree restored and kept; slew step on the extraction; 20 ps margin; every net routed again (clean in 10 passes); extracted,+15.6,0,+10.5,0,0 (router),8346,ce9e5f4
 signoff_8,icm_slice_eco,full sign-off of eco_slice_5 (OPEN: die-area goal only; recorded),+15.6,0,+10.5,0,0 (deck),8346,c41ee8a
+signoff_10,icm_quadrant_eco,full sign-off of the ECO top (FAIL: routing 11 markers against the ECO abstract; levels and die area open; recorded),+33.7,0,+7.9,0,11 (routing),n/a,3ae8833

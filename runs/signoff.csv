@@ -17,6 +17,24 @@ icm_quadrant,setup_slack_ns,0.01027
 icm_quadrant,synth_cells,24373
 icm_quadrant,timed_endpoints,15708
 icm_quadrant,wire_length_um,240821
+icm_quadrant_eco,bench_cycles,20626
+icm_quadrant_eco,bench_flit_interval_cycles,2
+icm_quadrant_eco,bench_grant_latency_cycles,7
+icm_quadrant_eco,bench_return_latency_cycles,8
+icm_quadrant_eco,bench_workload_end_ns,8958
+icm_quadrant_eco,bench_workload_start_ns,5208
+icm_quadrant_eco,cell_area_um2,3583.78
+icm_quadrant_eco,core_area_um2,81166
+icm_quadrant_eco,die_area_um2,83628.3
+icm_quadrant_eco,excepted_endpoints,0
+icm_quadrant_eco,exceptions,2
+icm_quadrant_eco,hold_slack_ns,0.007927
+icm_quadrant_eco,period_ns,1.25
+icm_quadrant_eco,power_mw,208.49
+icm_quadrant_eco,setup_slack_ns,0.033736
+icm_quadrant_eco,synth_cells,24373
+icm_quadrant_eco,timed_endpoints,15708
+icm_quadrant_eco,wire_length_um,240795
 icm_slice,bench_cycles,20626
 icm_slice,bench_flit_interval_cycles,2
 icm_slice,bench_grant_latency_cycles,7

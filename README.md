@@ -15,8 +15,12 @@ The design is **not signed off**. Both levels were rebuilt from a clean checkout
 route_quadrant_6), and the top then went through the routed repair stage (route_quadrant_7). The partition's full
 sign-off run (signoff_5) passes every check and is open only on its die-area goal, which the netlist's size sets. The
 top's (signoff_6) passes every check and is open only on its die-area goal and on `levels`, which stays open while the
-partition's run is OPEN. Flat timing passes in `func` and `shift` at SS and FF (signoff_6). The late change is
-described under Open. Every open item is listed in `signoff/pending` and below.
+partition's run is OPEN. Flat timing passes in `func` and `shift` at SS and FF (signoff_6). The late change's
+partition (run eco_slice_5) passes every check of its sign-off run (signoff_8) but the die-area goal that it keeps
+from the frozen outline; the late change's top (signoff_10) fails `routing` on 11 markers against the ECO
+partition's abstract. Release 1.0 is not made. Every open item is listed in `signoff/pending` and below.
+
+![Routed ECO partition, run eco_slice_5](runs/icm_slice_eco_routed.png)
 
 ## Targets and results
 
@@ -48,6 +52,8 @@ the full `signoff run` of this commit's data.
 | port buffers | a buffer at every port | pass at both levels (the scan stitch buffers every `scan_out`) | signoff_5, signoff_6 |
 | netlist against RTL | proved | pass at both levels, registers keep the RTL's names (run rtl_slice_1) | signoff_5, signoff_6 |
 | slew and capacitance | Liberty limits | pass at both levels; the top's one miss of signoff_5 (325.6 ps against 320) is mended by the routed repair stage | signoff_5, signoff_6 |
+| late change, partition | the same limits, [frozen] table and goals on what it touches | setup +15.6 ps SS, hold +10.5 ps FF, worst slew 316 ps, IR 0.54% VDD and 0.47% VSS, 50.3 mW; 5,811 cells added, 51 moved, 33,736 nets rerouted; OPEN on die area only | signoff_8 of eco_slice_5, 4c59109 |
+| late change, top | the same limits and [frozen] table | setup +33.7 ps SS, hold +7.9 ps FF, IR 1.10% VDD and 1.14% VSS, 208.5 mW; FAIL on 11 routing markers against the ECO abstract | signoff_10, 3ae8833 |
 | die area (goal) | 15,040 um2 partition, 83,340 um2 top | 15,104 um2 (144.180 x 104.760 um) and 83,628 um2 (366.984 x 227.880 um) | signoff_5, signoff_6 |
 | cells | about 22,000 per partition, 14,000 top | 40,036 per partition, 24,373 top own (synthesis, as sign-off counts them) | signoff_5 |
 
@@ -70,29 +76,28 @@ Open, each in `signoff/pending` with its figure:
 
 * Die area: keeping the RTL's register names (the rtl fix) gives a larger netlist, so the outlines at 54% starting
   utilization are 15,104 um2 for the partition and 83,628 um2 for the top, against goals of 15,040 and 83,340. While
-  the partition's run says OPEN for this, the top's `levels` check stays open too. Not yet tried: the locked outline
-  itself, which this netlist would fill to about 54.25% at the start, inside the own check's tolerance of one point
-  for the row and site grid; it needs both levels rebuilt from the floorplan.
-* The late change: the protocol models (`make model`, `make model-bad`), the reference model switch, the RTL and
-  bench patches and their cases (now with the models' deadlock, the reserve's bounds and an invert among returns) are
-  in, and `make eco-bench` shows the cases failing on the frozen design and passing with the change. The physical ECO
-  (`make eco-route`) patches, sizes, routes and repairs the partition (run eco_slice_4): sized at placement parasitics
-  the routed patch still missed SS setup by 186.9 ps extracted, because its nets run between the banks and the shared
-  pool; repaired on fresh global routes with a margin for the estimate's gap it came to -29.6 ps at SS and -2.8 ps of
-  FF hold extracted. A sizing step on the extraction (`eco_trim`, 202 cells, then every net routed again after a
-  partial reroute left 360 router violations) routed clean at -2.1 ps of SS setup on two endpoints (TNS -2.7 ps) and
-  +10.3 ps of FF hold extracted. The change added 5,947 cells (5,096 of the patched logic), removed 3,452, resized
-  425, moved 46 and rerouted 34,805 of 46,716 nets; the generated [frozen] table is committed. Its first sign-off run
-  (signoff_7) FAILs on setup (-2.1 ps, two endpoints), on 31 slew pins of the patch (341 ps against 320), on six clock
-  buffers that the repair swapped from L to SL (frozen clock tree), and on the missing `--record` row; the bench with
-  the late-change cases, equivalence, gate-level simulation, DRC, LVS and IR pass. The fixes are named in the run
-  record and not yet made. `make eco-top`, the ECO top's sign-off, ECO flat timing, the ECO hand-off and release 1.0
-  are not done.
-* The partition's database of route_slice_5, which signoff_5 judged, was built by the routed repair script as it
-  stood before this session's two changes to it (a swap of drivers still over a slew or capacitance limit, and no
-  reroute when nothing changed). Neither should act at the partition, whose repair changes cells and in which
-  signoff_5 found no slew or capacitance miss, but the partition has not been rebuilt with the changed script, and its
-  repair stage will run again (about 60 minutes) on the next `make` of the partition.
+  the partition's run says OPEN for this, the top's `levels` check stays open too, and no run can pass with the
+  release bars. The locked outline itself was not used: this netlist would start in it at 54.25% (the floorplan
+  script gives exactly 143.532 x 104.760 um at a setting of 0.5425), off the specification's 54%.
+* The late change: the protocol models, the reference model switch, the RTL and bench patches and their cases are
+  in, and `make eco-bench` shows the cases failing on the frozen design and passing with the change. `make
+  eco-route` patches, routes, repairs and trims the partition (run eco_slice_5): extracted, SS setup +15.6 ps and FF
+  hold +10.5 ps, no slew or capacitance miss, the frozen clock tree kept. It added 5,811 cells (5,100 of the patched
+  logic), removed 3,452, resized 424, moved 51 and rerouted 34,958 of 46,580 nets. Its sign-off run (signoff_8) is
+  OPEN on the die-area goal alone and is recorded. `make eco-top` found no miss against the ECO partition's views,
+  so the top keeps its placement and wires and takes the ECO partition's abstract. Its sign-off run (signoff_10)
+  FAILs `routing`: 11 markers where top wires near the partitions' corners overlap the ECO abstract's obstructions,
+  which reach up to 0.2 um nearer the partition's edges. DRC and LVS of the merged GDS pass. The fix (keep the ECO
+  partition's wires inside the frozen extent, or reroute those top nets as a scripted stage) is not yet made. ECO
+  flat timing (`make flat-timing-eco`) was started on signoff_8 and signoff_10 and had not finished at this commit.
+* The frozen partition's routed repair stage was run again with the committed script on a copy of its routed
+  database and gave the same `9_repair.odb` byte for byte (run eco_slice_5's record), so the partition's build
+  stands for the committed scripts.
+* Surviving mutants have no better tests yet: 26 of 30 and 17 of 20 caught at the partition, 30 of 30 and 18 of
+  20 at the top (both above the bars). Bench checks for two of the partition's survivors are written but were not
+  yet run through every bench run and sign-off, so they are not in this commit.
+* `make signoff` now also runs the two ECO configurations and ECO flat timing, with the release bars
+  (`SIGNOFF_FLAGS`). A clean-checkout `make signoff` has not been run with these steps.
 * The own checks' bad inputs ran on this data: `make scan-shift-bad` found the two crossed chains (2 of 4 chains FAIL,
   427 flops out of place each) and `make checks-bad` found the all-SLVT partition, the half-size core and the 15.7 um
   channel; `make fourstate-bad` and `make flat-timing-bad` ran at signoff_5.
@@ -117,7 +122,7 @@ at efb634f).
 
 ## Layout flow and sign-off
 
-    make signoff                          # both levels to GDS and views, sign-off, flat timing and own checks
+    make signoff                          # both designs to GDS and views, sign-off, flat timing and own checks
     make handoff                          # hand-off views of the frozen and the ECO design (see Hand-off)
     make LEVEL=icm_slice abstract         # partition to GDS, and its views from the routed database
     make LEVEL=icm_quadrant gds           # top with the four partitions as macros
@@ -166,4 +171,4 @@ State:
 | design | state | run |
 |---|---|---|
 | frozen | every file built and gathered; each SDC read back without a warning, the top's `func` at SS with +33.7 ps of setup and +28.4 ps of hold slack and the partition's with +5.4 and +21.3 ps, as the flow's final reports give | route_slice_5, route_quadrant_7, `make handoff-views` |
-| ECO | partition built (`make eco-route`, run eco_slice_4: final files and views, SS setup -2.1 ps extracted); its hand-off files not gathered; `make eco-top` not run on these views, so the ECO top has no final files | eco_slice_4 |
+| ECO | every file built and gathered (`make eco-route`, `make eco-top`, `make handoff-eco-views`); each SDC read back without a warning, the partition's `func` at SS with +15.6 ps of setup and +28.0 ps of hold slack and the top's with +33.7 and +28.4 ps. The top's sign-off run fails `routing` (see Open) | eco_slice_5, signoff_8, signoff_10 |
