@@ -34,3 +34,4 @@ signoff_7,icm_slice_eco,full sign-off of eco_slice_4 (FAIL: setup 2 endpoints, 3
 eco_slice_5,icm_slice,trim with the frozen clock tree restored and kept; slew step on the extraction; 20 ps margin; every net routed again (clean in 10 passes); extracted,+15.6,0,+10.5,0,0 (router),8346,ce9e5f4
 signoff_8,icm_slice_eco,full sign-off of eco_slice_5 (OPEN: die-area goal only; recorded),+15.6,0,+10.5,0,0 (deck),8346,c41ee8a
 signoff_10,icm_quadrant_eco,full sign-off of the ECO top (FAIL: routing 11 markers against the ECO abstract; levels and die area open; recorded),+33.7,0,+7.9,0,11 (routing),n/a,3ae8833
+signoff_10,flat,flat timing of signoff_8 (ECO partition) and signoff_10 (ECO top),+15.2,0,+7.2,0,n/a,n/a,fd5f8d7

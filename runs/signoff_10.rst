@@ -52,3 +52,13 @@ Passed: bench (the late-change cases included), coverage, mutants, gate-level si
 and the rtl check against the patched RTL, frozen (7 of 7), macros, slack (setup +33.7 ps at SS, hold +7.9 ps at
 FF), electrical, clocks (skew 10.2 ps at the port registers at SS, clock slew 16.6 ps), DRC (258 rules), LVS, power
 208.5 mW at TT, static IR drop 1.10% VDD and 1.14% VSS.
+
+Flat timing of the late change
+------------------------------
+
+``make flat-timing-eco`` on the netlists and parasitics of ``signoff_8`` and ``signoff_10``::
+
+    func SS setup 15.2 ps, hold 28.3 ps      func FF setup 245.3 ps, hold 7.2 ps
+    shift SS setup 4390.2 ps, hold 28.3 ps   shift FF setup 4620.3 ps, hold 7.2 ps
+    mean flop arrival less the top's: u_slice_ne +20.8, u_slice_nw +19.7, u_slice_se +19.8, u_slice_sw +19.4 (SS)
+    FLAT TIMING PASS

@@ -53,6 +53,7 @@ the full `signoff run` of this commit's data.
 | netlist against RTL | proved | pass at both levels, registers keep the RTL's names (run rtl_slice_1) | signoff_5, signoff_6 |
 | slew and capacitance | Liberty limits | pass at both levels; the top's one miss of signoff_5 (325.6 ps against 320) is mended by the routed repair stage | signoff_5, signoff_6 |
 | late change, partition | the same limits, [frozen] table and goals on what it touches | setup +15.6 ps SS, hold +10.5 ps FF, worst slew 316 ps, IR 0.54% VDD and 0.47% VSS, 50.3 mW; 5,811 cells added, 51 moved, 33,736 nets rerouted; OPEN on die area only | signoff_8 of eco_slice_5, 4c59109 |
+| flat timing, late change | met | pass in `func` and `shift` at SS and FF: setup +15.2 ps SS, hold +7.2 ps FF; offsets +19.4 to +21.0 ps | signoff_8 and signoff_10, `make flat-timing-eco`, fd5f8d7 |
 | late change, top | the same limits and [frozen] table | setup +33.7 ps SS, hold +7.9 ps FF, IR 1.10% VDD and 1.14% VSS, 208.5 mW; FAIL on 11 routing markers against the ECO abstract | signoff_10, 3ae8833 |
 | die area (goal) | 15,040 um2 partition, 83,340 um2 top | 15,104 um2 (144.180 x 104.760 um) and 83,628 um2 (366.984 x 227.880 um) | signoff_5, signoff_6 |
 | cells | about 22,000 per partition, 14,000 top | 40,036 per partition, 24,373 top own (synthesis, as sign-off counts them) | signoff_5 |
@@ -89,7 +90,8 @@ Open, each in `signoff/pending` with its figure:
   FAILs `routing`: 11 markers where top wires near the partitions' corners overlap the ECO abstract's obstructions,
   which reach up to 0.2 um nearer the partition's edges. DRC and LVS of the merged GDS pass. The fix (keep the ECO
   partition's wires inside the frozen extent, or reroute those top nets as a scripted stage) is not yet made. ECO
-  flat timing (`make flat-timing-eco`) was started on signoff_8 and signoff_10 and had not finished at this commit.
+  flat timing (`make flat-timing-eco` on signoff_8 and signoff_10) passes in `func` and `shift` at SS and FF: setup
+  +15.2 ps at SS, hold +7.2 ps at FF, the partitions' mean flop arrival +19.4 to +21.0 ps from the top's.
 * The frozen partition's routed repair stage was run again with the committed script on a copy of its routed
   database and gave the same `9_repair.odb` byte for byte (run eco_slice_5's record), so the partition's build
   stands for the committed scripts.
