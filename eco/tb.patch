@@ -1,6 +1,6 @@
 --- a/tb/icm_quadrant_tb.sv
 +++ b/tb/icm_quadrant_tb.sv
-@@ -2676,7 +2676,7 @@
+@@ -2737,7 +2737,7 @@
    endtask
  
    // TEST: DIRECTED CASES
@@ -9,7 +9,7 @@
      string path;
      int fd;
      int pc;
-@@ -2691,7 +2691,7 @@
+@@ -2752,7 +2752,7 @@
      logic [2:0] size;
  
      errors_before = errors;
@@ -18,7 +18,7 @@
      fd = $fopen(path, "r");
      if (fd == 0) begin
        fail($sformatf("case file %s not found", path));
-@@ -2766,6 +2766,8 @@
+@@ -2827,6 +2827,8 @@
      end
      if (errors == errors_before)
        $display("CASE %s PASS", name);
@@ -27,7 +27,7 @@
    endtask
  
    // Played when the run names no +case=NAME[,NAME...]
-@@ -2774,20 +2776,30 @@
+@@ -2835,20 +2837,30 @@
                                       "ecc_single_bit,ecc_double_bit,init_once,init_during,window_write,",
                                       "ecc_invert_among_returns,reset_mid_traffic,ahb_errors,random_traffic"};
  
@@ -63,7 +63,7 @@
            played++;
          end
          first = i + 1;
-@@ -2797,6 +2809,35 @@
+@@ -2858,6 +2870,35 @@
        fail("the case list is empty");
    endtask
  
@@ -99,7 +99,7 @@
    // MAIN
    initial begin
      int seed;
-@@ -2893,6 +2934,7 @@
+@@ -2954,6 +2995,7 @@
        "forward":  test_forward();
        "limits":   test_limits();
        "cases":    test_cases();

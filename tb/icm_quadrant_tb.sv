@@ -1444,6 +1444,10 @@ module icm_quadrant_tb;
   task automatic shadow_sweep();
     int shadowed_before;
     int other;
+    int last_denial [8];
+    int step [8];
+    int due [8];
+    bit waiting;
 
     shadowed_before = messages_shadowed;
     for (int b = 0; b < 4; b++) begin
@@ -1516,6 +1520,43 @@ module icm_quadrant_tb;
       wait_cycles(6);
       for (int q = 0; q < 8; q++)
         void'(send_desc(q, {48'h0, shadow_message(q, b, 1, 0)}, 1, 1'b1));
+      drain();
+
+      // Returns to the fifteenth live denial's word, checked while the next descriptor waits in another bank. The
+      // returns carry no credits and must not shadow, so a message to that word offered in the cycle after the
+      // denial's grant is granted, though the descriptor in between has no grant yet.
+      for (int q = 0; q < 8; q++) begin
+        void'(send_desc(q, shadow_descriptor(q, b, 0, 3), 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 4, 3) & 64'h0000_FFFF_FFFF_FFFF, 0));
+        void'(send_desc(q, shadow_descriptor(q, b, 7, 3), 0));
+        last_denial[q] = send_desc(q, shadow_descriptor(q, b, 11, 3), 0);
+        void'(send_desc(q, shadow_descriptor(q, other, 0, 0), 15));
+        step[q] = 0;
+      end
+      do begin
+        waiting = 1'b0;
+        for (int q = 0; q < 8; q++) begin
+          case (step[q])
+            0: if (desc_queue[q].size() <= 1) begin
+              due[q] = cycle + 2;
+              step[q] = 1;
+            end
+            1: if (cycle >= due[q]) begin
+              for (int i = 0; i < 4; i++)
+                void'(send_ret(4 * ((14 + q) % 8) + b, credit_return(q, 6, 0, 0)));
+              step[q] = 2;
+            end
+            2: if (tag_grant_cycle.exists(last_denial[q])) begin
+              void'(send_desc(q, {48'h0, shadow_message(q, b, 14, 0)}, 1));
+              step[q] = 3;
+            end
+            default: ;
+          endcase
+          if (step[q] != 3)
+            waiting = 1'b1;
+        end
+        tick();
+      end while (waiting);
       drain();
     end
     // Eighteen messages of each port and bank are offered inside a shadow when the ports run at full speed.
@@ -2673,6 +2714,26 @@ module icm_quadrant_tb;
     drain();
     window_expect(3, 2, 3, 4094, 0, 65534, 0);
     expect_counters(0, 0, 3, 0, 0, 0);
+
+    // A bank with an uncorrectable word asks the shared pool for nothing. Each port but port 1, whose pool the
+    // steps above have drained, first borrows its header balance down to 3 in banks 0 to 2. Then bank 3 needs two
+    // header credits at a word with both check bits 56 and 57 inverted, beside a request to egress port 28 in bank 0
+    // that borrows one. Under the reserve of the late change the request leaves exactly 2, so it is granted only if
+    // the uncorrectable bank is left out of its sum.
+    for (int q = 0; q < 8; q++) begin
+      if (q == 1)
+        continue;
+      reg_write(ADDR_WINDOW_ADDRESS, window_address(q, 3, 2));
+      reg_write(ADDR_WINDOW_INVERT, invert_bits(56, 1'b1, 57, 1'b1));
+      void'(send_desc(q, {16'h0, message(6, 2, 1, 0), message(5, 2, 3, 0), message(4, 2, 3, 0)}, 4'b0111));
+    end
+    drain();
+    for (int q = 0; q < 8; q++)
+      if (q != 1)
+        void'(send_desc(q, {32'h0, message(3, 2, 2, 0), message(28, 2, 1, 0)}, 4'b0001));
+    drain();
+    expect_counters(0, 7, 3, 0, 0, 0);
+    window_expect(0, 28, 2, 0, 1, 0, 0);
   endtask
 
   // TEST: DIRECTED CASES

@@ -40,7 +40,7 @@ the full `signoff run` of this commit's data.
 | grant latency | at most 8 cycles | 7 (`bench_grant_latency_cycles`) | bench `test=latency`, d488b18 |
 | return to pool word | at most 10 cycles | 8 (`bench_return_latency_cycles`) | bench `test=latency`, d488b18 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | sign-off coverage, d488b18 |
-| mutants | 85% of 30, 70% of 20 in control | top 30 and 18, partition 26 and 17 | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 in control | top 30 and 18, partition 26 and 18 | sign-off mutants, runs helper_mut |
 | partition utilization | 54% starting | 54.0% at floorplan, 57.0% routed | place_1, route_slice_1 |
 | channels between partitions | at most 10 um | 9.72 um (routed top) | `make checks CHECK_STAGE=final` on route_quadrant_7 |
 | SLVT share | at most 35% of cells | 8.2% partition, 9.3% top own, 8.4% in all (routed) | `make checks CHECK_STAGE=final` on route_slice_5 and route_quadrant_7 |
@@ -95,9 +95,11 @@ Open, each in `signoff/pending` with its figure:
 * The frozen partition's routed repair stage was run again with the committed script on a copy of its routed
   database and gave the same `9_repair.odb` byte for byte (run eco_slice_5's record), so the partition's build
   stands for the committed scripts.
-* Surviving mutants have no better tests yet: 26 of 30 and 17 of 20 caught at the partition, 30 of 30 and 18 of
-  20 at the top (both above the bars). Bench checks for two of the partition's survivors are written but were not
-  yet run through every bench run and sign-off, so they are not in this commit.
+* Surviving mutants: bench checks in `test=latency` (returns to a bank's fifteenth live denial) and `test=limits`
+  (an uncorrectable bank beside a restricted borrower) now catch three more. The mutants check alone (runs
+  helper_mut) catches 26 of 30 and 18 of 20 at the partition, 30 of 30 and 18 of 20 at the top, 27 of 30 and 19 of 20
+  at the ECO partition and 30 of 30 and 18 of 20 at the ECO top, all above the bars. The rest have no test that kills
+  them; the verification plan's known weaknesses give the reasoning for each, none of it proved by a tool.
 * `make signoff` now also runs the two ECO configurations and ECO flat timing, with the release bars
   (`SIGNOFF_FLAGS`). A clean-checkout `make signoff` has not been run with these steps.
 * The own checks' bad inputs ran on this data: `make scan-shift-bad` found the two crossed chains (2 of 4 chains FAIL,
