@@ -31,7 +31,7 @@ ECO_KIT_VARS = TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS RC_T
   MIN_ROUTING_LAYER
 ECO_ROUTE_VARS = ROUTE_ITERATIONS ANTENNA_ITERATIONS GRT_ADJUSTMENT PAD_DETAIL
 
-.PHONY: eco-synth eco-patch eco-route
+.PHONY: eco-synth eco-patch eco-route eco-edge-check
 
 # SYNTHESIS
 # The same script and settings as the frozen partition's, on the patched copy of every RTL file.
@@ -59,6 +59,9 @@ eco-patch: eco-synth
 	@grep -v "^  " $(ECO_BUILD)/eco_patch.txt
 
 # ROUTE, REPAIR AND FINISH
+# eco_edge keeps the signal wires inside the frozen partition's wire box, so that the abstract that the frozen top is
+# routed against stands (eco/scripts/edge.tcl). ECO_EDGE_CHECK_ONLY=1 with ECO_EDGE_DB measures a database alone
+# (make eco-edge-check).
 ECO_VIEW_INPUTS = flow/scripts/abstract.tcl $(ECO_SDC) $(ECO_BUILD)/final.odb $(ECO_BUILD)/icm_slice.spef
 eco-route: eco-patch
 	@$(ECO_STAGE) --name eco_route --outputs eco_route.odb \
@@ -84,9 +87,13 @@ eco-route: eco-patch
 	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) ECO_TRIM_MARGIN ECO_TRIM_SLEW_LIMIT ECO_TRIM_REROUTE \
 	  -- $(ECO_ENV) ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN) ECO_TRIM_SLEW_LIMIT=$(ECO_TRIM_SLEW_LIMIT) \
 	    ECO_FROZEN_DEF=$(ECO_BUILD)/eco_frozen.def $(ECO_OPENROAD) eco/scripts/trim.tcl
+	@$(ECO_STAGE) --name eco_edge --outputs eco_edge.odb \
+	  --inputs eco/scripts/edge.tcl eco/scripts/detail_route.tcl $(ECO_BUILD)/eco_trim.odb $(ECO_BUILD)/eco_frozen.odb \
+	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) \
+	  -- $(ECO_ENV) ECO_FROZEN_ODB=$(ECO_BUILD)/eco_frozen.odb $(ECO_OPENROAD) eco/scripts/edge.tcl
 	@$(ECO_STAGE) --name eco_final --outputs final.odb final.def final.v \
-	  --inputs flow/scripts/final.tcl $(ECO_BUILD)/eco_trim.odb --vars FILL_CELLS \
-	  -- $(ECO_ENV) ROUTED_DB=eco_trim.odb $(ECO_OPENROAD) flow/scripts/final.tcl
+	  --inputs flow/scripts/final.tcl $(ECO_BUILD)/eco_edge.odb --vars FILL_CELLS \
+	  -- $(ECO_ENV) ROUTED_DB=eco_edge.odb $(ECO_OPENROAD) flow/scripts/final.tcl
 	@$(ECO_STAGE) --name eco_final_report --outputs icm_slice.spef \
 	  --inputs flow/scripts/final_report.tcl flow/scripts/open_corners.tcl flow/scripts/report_corners.tcl $(ECO_SDC) \
 	    $(ECO_BUILD)/final.odb \
@@ -120,3 +127,9 @@ eco-route: eco-patch
 	@cmp -s $(ECO_BUILD)/frozen.toml signoff/icm_slice_eco.frozen.toml || \
 	  { echo "signoff/icm_slice_eco.frozen.toml is not this patch's: copy $(ECO_BUILD)/frozen.toml"; exit 1; }
 	@grep -h "^10_final" $(ECO_BUILD)/reports/10_final.rpt
+
+# The wire-box check of eco_edge on its own, on ECO_EDGE_DB (default the ECO partition's final database).
+ECO_EDGE_DB ?= $(ECO_BUILD)/final.odb
+eco-edge-check:
+	$(ECO_ENV) ECO_FROZEN_ODB=$(ECO_BUILD)/eco_frozen.odb ECO_EDGE_CHECK_ONLY=1 ECO_EDGE_DB=$(ECO_EDGE_DB) \
+	  $(ECO_OPENROAD) eco/scripts/edge.tcl
