@@ -36,3 +36,4 @@ signoff_8,icm_slice_eco,full sign-off of eco_slice_5 (OPEN: die-area goal only; 
 signoff_10,icm_quadrant_eco,full sign-off of the ECO top (FAIL: routing 11 markers against the ECO abstract; levels and die area open; recorded),+33.7,0,+7.9,0,11 (routing),n/a,3ae8833
 signoff_10,flat,flat timing of signoff_8 (ECO partition) and signoff_10 (ECO top),+15.2,0,+7.2,0,n/a,n/a,fd5f8d7
 eco_slice_6,icm_slice,eco_edge stage: ten nets outside the frozen wire box routed again under obstructions (clean); fill; extracted,+14.8,0,+10.3,0,0 (router),8346,c4ec8d1
+signoff_11,icm_slice_eco,full sign-off of eco_slice_6 (OPEN: die-area goal only; recorded),+14.8,0,+10.3,0,0 (deck),8346,263fa86

@@ -64,10 +64,10 @@ icm_slice_eco,core_area_um2,14264.5
 icm_slice_eco,die_area_um2,15104.3
 icm_slice_eco,excepted_endpoints,0
 icm_slice_eco,exceptions,2
-icm_slice_eco,hold_slack_ns,0.010522
+icm_slice_eco,hold_slack_ns,0.010254
 icm_slice_eco,period_ns,1.25
-icm_slice_eco,power_mw,50.2921
-icm_slice_eco,setup_slack_ns,0.015622
+icm_slice_eco,power_mw,50.2923
+icm_slice_eco,setup_slack_ns,0.014757
 icm_slice_eco,synth_cells,40751
 icm_slice_eco,timed_endpoints,27228
-icm_slice_eco,wire_length_um,357931
+icm_slice_eco,wire_length_um,357940
