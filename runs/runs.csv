@@ -37,3 +37,5 @@ signoff_10,icm_quadrant_eco,full sign-off of the ECO top (FAIL: routing 11 marke
 signoff_10,flat,flat timing of signoff_8 (ECO partition) and signoff_10 (ECO top),+15.2,0,+7.2,0,n/a,n/a,fd5f8d7
 eco_slice_6,icm_slice,eco_edge stage: ten nets outside the frozen wire box routed again under obstructions (clean); fill; extracted,+14.8,0,+10.3,0,0 (router),8346,c4ec8d1
 signoff_11,icm_slice_eco,full sign-off of eco_slice_6 (OPEN: die-area goal only; recorded),+14.8,0,+10.3,0,0 (deck),8346,263fa86
+signoff_12,icm_quadrant_eco,full sign-off of the ECO top with eco_slice_6's partition (OPEN: levels and die area; routing passes; recorded),+33.7,0,+7.9,0,0 (routing),n/a,2ed26dc
+signoff_12,flat,flat timing of signoff_11 (ECO partition) and signoff_12 (ECO top),+14.8,0,+6.9,0,n/a,n/a,2ed26dc

@@ -30,7 +30,7 @@ icm_quadrant_eco,excepted_endpoints,0
 icm_quadrant_eco,exceptions,2
 icm_quadrant_eco,hold_slack_ns,0.007927
 icm_quadrant_eco,period_ns,1.25
-icm_quadrant_eco,power_mw,208.49
+icm_quadrant_eco,power_mw,208.491
 icm_quadrant_eco,setup_slack_ns,0.033736
 icm_quadrant_eco,synth_cells,24373
 icm_quadrant_eco,timed_endpoints,15708

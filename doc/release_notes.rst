@@ -1,0 +1,74 @@
+Release notes
+=============
+
+Release 1.0: not made
+---------------------
+
+Release 1.0 is defined as one ``make signoff`` from a clean checkout (``build/`` linked to an empty folder) that
+rebuilds both levels of the frozen and the ECO design, runs ``signoff run --release`` on ``icm_slice``,
+``icm_quadrant``, ``icm_slice_eco`` and ``icm_quadrant_eco``, flat timing of both designs and the project's own
+checks, and passes them all. That run has not been made, and it could not pass today:
+
+* ``--release`` fails every open item, and each of the four configurations has one: the die-area goal
+  (``signoff/pending``). The netlist that keeps the RTL's register names, which the rtl check called for, is larger
+  than the one the locked outline was derived from, so the partition's outline at the specification's 54% starting
+  utilization is 144.180 x 104.760 um (15,104 um2) against the goal's 143.532 x 104.760 um (15,040 um2), and the top
+  is 83,628 um2 against 83,340. The locked outline was not used: this netlist would start in it at 54.25%.
+* While a partition's run is OPEN, the top's ``levels`` check stays open too, at both tops.
+* A clean-checkout ``make signoff`` with every step takes more than ten hours on this machine and has not been run
+  since the ECO configurations and ECO flat timing joined it. Each level was rebuilt from a clean checkout earlier
+  (runs route_slice_5 and route_quadrant_6); the late change was built by ``make eco-route`` and ``make eco-top`` on
+  those builds (runs eco_slice_5 and eco_slice_6).
+
+State at this commit
+--------------------
+
+Every figure names the run that made it; the records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - last full sign-off run
+     - verdict
+     - what is open
+   * - ``icm_slice``
+     - signoff_5 (route_slice_5)
+     - OPEN
+     - die-area goal
+   * - ``icm_quadrant``
+     - signoff_6 (route_quadrant_7)
+     - OPEN
+     - die-area goal; ``levels``
+   * - ``icm_slice_eco``
+     - signoff_11 (eco_slice_6)
+     - OPEN
+     - die-area goal
+   * - ``icm_quadrant_eco``
+     - signoff_12 (the frozen top re-timed with eco_slice_6's partition)
+     - OPEN
+     - die-area goal; ``levels``
+
+Flat timing passes in ``func`` and ``shift`` at SS and FF for both designs: the frozen one on signoff_5 and signoff_6
+(setup +10.6 ps at SS, hold +8.1 ps at FF), the ECO one on signoff_11 and signoff_12 (setup +14.8 ps at SS, hold
++6.9 ps at FF, the partitions' mean flop arrival +20.2 to +21.5 ps from the top's at SS).
+
+Changes since the frozen design
+-------------------------------
+
+* The late change (the specification's late-change section): a restricted header borrow keeps the shared header
+  balance, less every borrowing bank's header need, at two or more, and needs every borrowing bank's data need to fit
+  the shared data balance. It is an RTL patch (``eco/rtl.patch``) applied to a copy, synthesized and put into the
+  routed partition by ``make eco-route``: 5,811 cells added, 3,452 removed, 424 resized, 51 moved, outline and pins
+  unchanged, the frozen clock tree kept, and the signal wires kept inside the frozen partition's wire box so that the
+  frozen top's wires stand against the ECO abstract. The top keeps its placement and wires.
+* The bench's late-change cases (R2, R13 and those the protocol models found) fail on the frozen design and pass on
+  the ECO design (``make eco-bench``).
+
+Known limits
+------------
+
+* The register files are the kit's fakeregfile with a typical-only timing view, so paths and power that touch them
+  are estimates.
+* The kit has no LVS deck and no antenna rules; sign-off traces metal and vias to the cells' pins.
+* Surviving mutants and the reasoning for each are listed in the verification plan's known weaknesses.

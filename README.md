@@ -16,11 +16,12 @@ route_quadrant_6), and the top then went through the routed repair stage (route_
 sign-off run (signoff_5) passes every check and is open only on its die-area goal, which the netlist's size sets. The
 top's (signoff_6) passes every check and is open only on its die-area goal and on `levels`, which stays open while the
 partition's run is OPEN. Flat timing passes in `func` and `shift` at SS and FF (signoff_6). The late change's
-partition (run eco_slice_5) passes every check of its sign-off run (signoff_8) but the die-area goal that it keeps
-from the frozen outline; the late change's top (signoff_10) fails `routing` on 11 markers against the ECO
-partition's abstract. Release 1.0 is not made. Every open item is listed in `signoff/pending` and below.
+partition (runs eco_slice_5 and eco_slice_6) passes every check of its sign-off run (signoff_11) but the die-area goal
+that it keeps from the frozen outline; the late change's top (signoff_12) passes every check but that goal and
+`levels`, and flat timing of the late change passes (signoff_12's record). Release 1.0 is not made
+(doc/release_notes.rst). Every open item is listed in `signoff/pending` and below.
 
-![Routed ECO partition, run eco_slice_5](runs/icm_slice_eco_routed.png)
+![Routed ECO partition, run eco_slice_6](runs/icm_slice_eco_routed.png)
 
 ## Targets and results
 
@@ -52,9 +53,9 @@ the full `signoff run` of this commit's data.
 | port buffers | a buffer at every port | pass at both levels (the scan stitch buffers every `scan_out`) | signoff_5, signoff_6 |
 | netlist against RTL | proved | pass at both levels, registers keep the RTL's names (run rtl_slice_1) | signoff_5, signoff_6 |
 | slew and capacitance | Liberty limits | pass at both levels; the top's one miss of signoff_5 (325.6 ps against 320) is mended by the routed repair stage | signoff_5, signoff_6 |
-| late change, partition | the same limits, [frozen] table and goals on what it touches | setup +15.6 ps SS, hold +10.5 ps FF, worst slew 316 ps, IR 0.54% VDD and 0.47% VSS, 50.3 mW; 5,811 cells added, 51 moved, 33,736 nets rerouted; OPEN on die area only | signoff_8 of eco_slice_5, 4c59109 |
-| flat timing, late change | met | pass in `func` and `shift` at SS and FF: setup +15.2 ps SS, hold +7.2 ps FF; offsets +19.4 to +21.0 ps | signoff_8 and signoff_10, `make flat-timing-eco`, fd5f8d7 |
-| late change, top | the same limits and [frozen] table | setup +33.7 ps SS, hold +7.9 ps FF, IR 1.10% VDD and 1.14% VSS, 208.5 mW; FAIL on 11 routing markers against the ECO abstract | signoff_10, 3ae8833 |
+| late change, partition | the same limits, [frozen] table and goals on what it touches | setup +14.8 ps SS, hold +10.3 ps FF, worst slew 316 ps, IR 0.54% VDD and 0.47% VSS, 50.3 mW; 5,811 cells added, 51 moved, 33,757 nets rerouted; wires inside the frozen wire box; OPEN on die area only | signoff_11 of eco_slice_6, 2ed26dc |
+| flat timing, late change | met | pass in `func` and `shift` at SS and FF: setup +14.8 ps SS, hold +6.9 ps FF; offsets +20.2 to +21.5 ps | signoff_11 and signoff_12, `make flat-timing-eco` |
+| late change, top | the same limits and [frozen] table | setup +33.7 ps SS, hold +7.9 ps FF, IR 1.10% VDD and 1.14% VSS (sums with the partition 1.63% and 1.62%), 208.5 mW; routing and DRC pass; OPEN on `levels` and die area | signoff_12 |
 | die area (goal) | 15,040 um2 partition, 83,340 um2 top | 15,104 um2 (144.180 x 104.760 um) and 83,628 um2 (366.984 x 227.880 um) | signoff_5, signoff_6 |
 | cells | about 22,000 per partition, 14,000 top | 40,036 per partition, 24,373 top own (synthesis, as sign-off counts them) | signoff_5 |
 
@@ -82,16 +83,17 @@ Open, each in `signoff/pending` with its figure:
   script gives exactly 143.532 x 104.760 um at a setting of 0.5425), off the specification's 54%.
 * The late change: the protocol models, the reference model switch, the RTL and bench patches and their cases are
   in, and `make eco-bench` shows the cases failing on the frozen design and passing with the change. `make
-  eco-route` patches, routes, repairs and trims the partition (run eco_slice_5): extracted, SS setup +15.6 ps and FF
-  hold +10.5 ps, no slew or capacitance miss, the frozen clock tree kept. It added 5,811 cells (5,100 of the patched
-  logic), removed 3,452, resized 424, moved 51 and rerouted 34,958 of 46,580 nets. Its sign-off run (signoff_8) is
-  OPEN on the die-area goal alone and is recorded. `make eco-top` found no miss against the ECO partition's views,
-  so the top keeps its placement and wires and takes the ECO partition's abstract. Its sign-off run (signoff_10)
-  FAILs `routing`: 11 markers where top wires near the partitions' corners overlap the ECO abstract's obstructions,
-  which reach up to 0.2 um nearer the partition's edges. DRC and LVS of the merged GDS pass. The fix (keep the ECO
-  partition's wires inside the frozen extent, or reroute those top nets as a scripted stage) is not yet made. ECO
-  flat timing (`make flat-timing-eco` on signoff_8 and signoff_10) passes in `func` and `shift` at SS and FF: setup
-  +15.2 ps at SS, hold +7.2 ps at FF, the partitions' mean flop arrival +19.4 to +21.0 ps from the top's.
+  eco-route` patches, routes, repairs and trims the partition, then routes again the nets whose wires leave the
+  frozen partition's wire box (stage eco_edge, run eco_slice_6): extracted, SS setup +14.8 ps and FF hold +10.3 ps,
+  no slew or capacitance miss, the frozen clock tree kept, and an abstract that lies inside the frozen one. It added
+  5,811 cells (5,100 of the patched logic), removed 3,452, resized 424, moved 51 and rerouted 34,980 of 46,580 nets.
+  Its sign-off run (signoff_11) is OPEN on the die-area goal alone and is recorded. `make eco-top` found no miss
+  against the ECO partition's views, so the top keeps its placement and wires and takes the ECO partition's
+  abstract; its sign-off run (signoff_12) is OPEN on `levels` and the die-area goal alone and is recorded. The
+  routing miss of signoff_10 (11 markers against an abstract that reached 0.2 um nearer the partition's edges) is
+  gone. ECO flat timing (`make flat-timing-eco` on signoff_11 and signoff_12) passes in `func` and `shift` at SS
+  and FF: setup +14.8 ps at SS, hold +6.9 ps at FF, the partitions' mean flop arrival +20.2 to +21.5 ps from the
+  top's.
 * The frozen partition's routed repair stage was run again with the committed script on a copy of its routed
   database and gave the same `9_repair.odb` byte for byte (run eco_slice_5's record), so the partition's build
   stands for the committed scripts.
