@@ -177,4 +177,4 @@ State:
 | design | state | run |
 |---|---|---|
 | frozen | every file built and gathered; each SDC read back without a warning, the top's `func` at SS with +33.7 ps of setup and +28.4 ps of hold slack and the partition's with +5.4 and +21.3 ps, as the flow's final reports give | route_slice_5, route_quadrant_7, `make handoff-views` |
-| ECO | every file built and gathered (`make eco-route`, `make eco-top`, `make handoff-eco-views`); each SDC read back without a warning, the partition's `func` at SS with +15.6 ps of setup and +28.0 ps of hold slack and the top's with +33.7 and +28.4 ps. The top's sign-off run fails `routing` (see Open) | eco_slice_5, signoff_8, signoff_10 |
+| ECO | every file built and gathered (`make eco-route`, `make eco-top`, `make handoff-eco-views`); each SDC read back without a warning, the partition's `func` at SS with +14.8 ps of setup and +27.9 ps of hold slack and the top's with +33.7 and +28.4 ps | eco_slice_6, signoff_11, signoff_12 |
