@@ -357,7 +357,7 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_STEPS = signoff-build signoff-icm_slice signoff-icm_quadrant flat-timing flat-timing-bad fourstate \
   fourstate-bad signoff-scan scan-shift-bad signoff-checks checks-bad signoff-icm_slice_eco signoff-icm_quadrant_eco \
   flat-timing-eco
-.PHONY: signoff signoff-build signoff-icm_slice signoff-icm_quadrant signoff-icm_slice_eco signoff-icm_quadrant_eco
+.PHONY: signoff signoff-build signoff-build-top signoff-build-eco signoff-icm_slice signoff-icm_quadrant signoff-icm_slice_eco signoff-icm_quadrant_eco
 .PHONY: signoff-scan signoff-checks
 signoff:
 	@failed=""; \
@@ -368,13 +368,21 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# The frozen top and the late change's partition both start from the routed partition and write folders of their
+# own, so they are built side by side (6 and 8 threads); each runs its own stages one at a time (-j1).
 signoff-build:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory LEVEL=icm_slice THREADS=$(THREADS_icm_slice) abstract routed_images
-	$(MAKE) --no-print-directory LEVEL=icm_quadrant THREADS=$(THREADS_icm_quadrant) gds routed_images
+	$(MAKE) --no-print-directory -j2 signoff-build-top signoff-build-eco
+	$(MAKE) --no-print-directory handoff
+
+signoff-build-top:
+	$(MAKE) --no-print-directory -j1 LEVEL=icm_quadrant THREADS=$(THREADS_icm_quadrant) gds routed_images
 	cmp build/icm_quadrant/power_sources.toml signoff/icm_quadrant.power.toml || \
 	  { echo "signoff/icm_quadrant.power.toml is not the grid's: copy build/icm_quadrant/power_sources.toml"; exit 1; }
-	$(MAKE) --no-print-directory handoff
+
+signoff-build-eco:
+	$(MAKE) --no-print-directory -j1 eco-route
 
 signoff-icm_slice signoff-icm_quadrant signoff-icm_slice_eco signoff-icm_quadrant_eco: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
