@@ -141,7 +141,7 @@ at efb634f).
 Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. Thread
 counts are fixed for each level in `flow/config.mk`, because placement, repair and routing repeat exactly only at the
 same count. `make signoff` builds the frozen top and the late change's partition side by side once the partition is
-routed; from an empty build folder it takes about eight hours on this machine (estimated from the stages' own times:
+routed; from an empty build folder it takes about nine hours on this machine (estimated from the stages' own times:
 partition 2.3 h, then the late change's partition 4.5 h beside the top's 2 h, then the four sign-off runs, about
 2 h), and it has not yet run to its end in one session.
 
