@@ -33,11 +33,11 @@ Every figure names the run that made it; the records are in ``runs/``.
      - verdict
      - what is open
    * - ``icm_slice``
-     - signoff_5 (route_slice_5)
+     - signoff_13 (route_slice_5; signoff_5 before it)
      - OPEN
      - die-area goal
    * - ``icm_quadrant``
-     - signoff_6 (route_quadrant_7)
+     - signoff_14 (route_quadrant_7; signoff_6 before it)
      - OPEN
      - die-area goal; ``levels``
    * - ``icm_slice_eco``

@@ -13,9 +13,9 @@ block.
 
 The design is **not signed off**. Both levels were rebuilt from a clean checkout (runs route_slice_5 and
 route_quadrant_6), and the top then went through the routed repair stage (route_quadrant_7). The partition's full
-sign-off run (signoff_5) passes every check and is open only on its die-area goal, which the netlist's size sets. The
-top's (signoff_6) passes every check and is open only on its die-area goal and on `levels`, which stays open while the
-partition's run is OPEN. Flat timing passes in `func` and `shift` at SS and FF (signoff_6). The late change's
+sign-off runs (signoff_5, and signoff_13 with the current bench) pass every check and are open only on its die-area
+goal, which the netlist's size sets. The top's (signoff_6 and signoff_14) pass every check and are open only on its
+die-area goal and on `levels`, which stays open while the partition's run is OPEN. Flat timing passes in `func` and `shift` at SS and FF (signoff_6). The late change's
 partition (runs eco_slice_5 and eco_slice_6) passes every check of its sign-off run (signoff_11) but the die-area goal
 that it keeps from the frozen outline; the late change's top (signoff_12) passes every check but that goal and
 `levels`, and flat timing of the late change passes (signoff_12's record). Release 1.0 is not made
@@ -41,7 +41,7 @@ the full `signoff run` of this commit's data.
 | grant latency | at most 8 cycles | 7 (`bench_grant_latency_cycles`) | bench `test=latency`, d488b18 |
 | return to pool word | at most 10 cycles | 8 (`bench_return_latency_cycles`) | bench `test=latency`, d488b18 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | sign-off coverage, d488b18 |
-| mutants | 85% of 30, 70% of 20 in control | top 30 and 18, partition 26 and 18 | sign-off mutants, runs helper_mut |
+| mutants | 85% of 30, 70% of 20 in control | top 30 and 18, partition 26 and 18; ECO top 30 and 18, ECO partition 27 and 19 | signoff_14, signoff_13, signoff_12, signoff_11 |
 | partition utilization | 54% starting | 54.0% at floorplan, 57.0% routed | place_1, route_slice_1 |
 | channels between partitions | at most 10 um | 9.72 um (routed top) | `make checks CHECK_STAGE=final` on route_quadrant_7 |
 | SLVT share | at most 35% of cells | 8.2% partition, 9.3% top own, 8.4% in all (routed) | `make checks CHECK_STAGE=final` on route_slice_5 and route_quadrant_7 |
