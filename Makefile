@@ -320,12 +320,18 @@ define handoff_budgets
 	done
 endef
 
+# A sub-make for one level. LEVEL alone is not enough: this make exports BUILD, NETLIST, SDC_FILE and THREADS, and
+# a sub-make's own defaults (?=) would take those from the environment, so a top started from here would run in the
+# partition's folder on its netlist. Every level's variables are given on the command line instead.
+level_make = $(MAKE) --no-print-directory LEVEL=$(1) THREADS=$(THREADS_$(1)) BUILD=build/$(1) NETLIST=build/$(1)/1_synth.v \
+  SDC_FILE=constraints/$(1).sdc
+
 .PHONY: handoff handoff-frozen handoff-eco handoff-views handoff-eco-views
 handoff: handoff-frozen handoff-eco
 
 handoff-frozen:
-	$(MAKE) --no-print-directory LEVEL=icm_slice THREADS=$(THREADS_icm_slice) abstract
-	$(MAKE) --no-print-directory LEVEL=icm_quadrant THREADS=$(THREADS_icm_quadrant) gds
+	+$(call level_make,icm_slice) abstract
+	+$(call level_make,icm_quadrant) gds
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-eco:
@@ -372,12 +378,12 @@ signoff:
 # own, so they are built side by side (6 and 8 threads); each runs its own stages one at a time (-j1).
 signoff-build:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory LEVEL=icm_slice THREADS=$(THREADS_icm_slice) abstract routed_images
+	+$(call level_make,icm_slice) abstract routed_images
 	$(MAKE) --no-print-directory -j2 signoff-build-top signoff-build-eco
 	$(MAKE) --no-print-directory handoff
 
 signoff-build-top:
-	$(MAKE) --no-print-directory -j1 LEVEL=icm_quadrant THREADS=$(THREADS_icm_quadrant) gds routed_images
+	+$(call level_make,icm_quadrant) -j1 gds routed_images
 	cmp build/icm_quadrant/power_sources.toml signoff/icm_quadrant.power.toml || \
 	  { echo "signoff/icm_quadrant.power.toml is not the grid's: copy build/icm_quadrant/power_sources.toml"; exit 1; }
 

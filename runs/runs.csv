@@ -41,3 +41,4 @@ signoff_12,icm_quadrant_eco,full sign-off of the ECO top with eco_slice_6's part
 signoff_12,flat,flat timing of signoff_11 (ECO partition) and signoff_12 (ECO top),+14.8,0,+6.9,0,n/a,n/a,2ed26dc
 signoff_13,icm_slice,full sign-off of route_slice_5 with the current bench (OPEN: die-area goal only; recorded),+5.4,0,+11.6,0,0 (deck),8128,bb4f300
 signoff_14,icm_quadrant,full sign-off of route_quadrant_7 with the current bench (OPEN: levels and die area; recorded),+33.7,0,+7.9,0,0 (deck),n/a,bb4f300
+release_1,both,clean-checkout make signoff at bb4f300: partition built (2 h 9 min); the top's build ran in the partition's folder (exported BUILD) and failed; stopped,n/a,n/a,n/a,n/a,n/a,n/a,bb4f300
