@@ -19,6 +19,9 @@ checks, and passes them all. That run has not been made, and it could not pass t
   since the ECO configurations and ECO flat timing joined it. Each level was rebuilt from a clean checkout earlier
   (runs route_slice_5 and route_quadrant_6); the late change was built by ``make eco-route`` and ``make eco-top`` on
   those builds (runs eco_slice_5 and eco_slice_6).
+* The first clean-checkout ``make signoff`` (run release_1, at bb4f300) rebuilt the partition byte for byte the same
+  database as the one signed off, and then failed: the top's build ran in the partition's folder, because the
+  sub-makes inherited the exported ``BUILD``. That is fixed (commit ae5073d); no clean run has gone further yet.
 
 State at this commit
 --------------------

@@ -143,7 +143,8 @@ counts are fixed for each level in `flow/config.mk`, because placement, repair a
 same count. `make signoff` builds the frozen top and the late change's partition side by side once the partition is
 routed; from an empty build folder it takes about nine hours on this machine (estimated from the stages' own times:
 partition 2.3 h, then the late change's partition 4.5 h beside the top's 2 h, then the four sign-off runs, about
-2 h), and it has not yet run to its end in one session.
+2 h). Its first run from a clean checkout (release_1) rebuilt the partition's database byte for byte and then
+failed on a variable that sent the top's build into the partition's folder, now fixed; it has not yet run to its end.
 
 ## Hand-off
 
