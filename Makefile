@@ -353,42 +353,71 @@ handoff-eco-views:
 	ls -l $(HANDOFF_DIR)/eco/icm_slice $(HANDOFF_DIR)/eco/icm_quadrant
 
 # SIGN-OFF
-# Both levels from their netlists to GDS and views, then the command on each
-# level and the project's own checks on the routed data. Every step runs
-# whatever the one before it gave, and the target fails if any step failed.
-# The command runs with the release bars (SIGNOFF_FLAGS), on the frozen and the
-# ECO design; flat timing runs for both.
+# Both designs from their netlists to GDS and views, then the command on each
+# configuration and the project's own checks on the routed data. The partition
+# comes first; then two chains run side by side, since each writes folders of
+# its own: the frozen chain builds the top (6 threads) and runs the frozen
+# design's sign-off, checks and hand-off views; the ECO chain builds the late
+# change's partition (12 threads), waits for the frozen top, re-times it and
+# runs the ECO design's sign-off, flat timing and hand-off views. Within a
+# chain every step runs whatever the one before it gave; a chain whose build
+# failed runs no step, and the target fails if any build or step failed. The
+# command runs with the release bars (SIGNOFF_FLAGS).
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_STEPS = signoff-build signoff-icm_slice signoff-icm_quadrant flat-timing flat-timing-bad fourstate \
-  fourstate-bad signoff-scan scan-shift-bad signoff-checks checks-bad signoff-icm_slice_eco signoff-icm_quadrant_eco \
-  flat-timing-eco
-.PHONY: signoff signoff-build signoff-build-top signoff-build-eco signoff-icm_slice signoff-icm_quadrant signoff-icm_slice_eco signoff-icm_quadrant_eco
-.PHONY: signoff-scan signoff-checks
-signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+SIGNOFF_FROZEN_STEPS = signoff-icm_slice signoff-icm_quadrant flat-timing flat-timing-bad fourstate fourstate-bad \
+  signoff-scan scan-shift-bad signoff-checks checks-bad handoff-views
+SIGNOFF_ECO_STEPS = signoff-icm_quadrant_eco flat-timing-eco handoff-eco-views
+.PHONY: signoff signoff-partition signoff-build-top signoff-build-eco signoff-frozen signoff-eco
+.PHONY: signoff-icm_slice signoff-icm_quadrant signoff-icm_slice_eco signoff-icm_quadrant_eco signoff-scan signoff-checks
 
-# The frozen top and the late change's partition both start from the routed partition and write folders of their
-# own, so they are built side by side (6 and 8 threads); each runs its own stages one at a time (-j1).
-signoff-build:
-	$(MAKE) --no-print-directory synth
-	+$(call level_make,icm_slice) abstract routed_images
-	$(MAKE) --no-print-directory -j2 signoff-build-top signoff-build-eco
-	$(MAKE) --no-print-directory handoff
+# Each step in a make of its own at -j1, one after another; the chain fails at its end if any step failed.
+define signoff_steps
+	@failed=""; \
+	for step in $(1); do \
+	  echo "== make $$step"; \
+	  $(MAKE) --no-print-directory -j1 $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make $@: FAIL in$$failed"; exit 1; fi; \
+	echo "make $@: every step passed"
+endef
+
+signoff:
+	$(MAKE) --no-print-directory signoff-partition
+	@$(MAKE) --no-print-directory -k -j2 signoff-frozen signoff-eco \
+	  && echo "make signoff: every step passed" || { echo "make signoff: FAIL (see the chains above)"; exit 1; }
+
+# The late change starts from the partition's final database; its GDS, views and pictures are the frozen chain's.
+signoff-partition:
+	$(MAKE) --no-print-directory -j1 synth eco-synth
+	+$(call level_make,icm_slice) -j1 final
 
 signoff-build-top:
+	+$(call level_make,icm_slice) -j1 abstract routed_images
 	+$(call level_make,icm_quadrant) -j1 gds routed_images
 	cmp build/icm_quadrant/power_sources.toml signoff/icm_quadrant.power.toml || \
 	  { echo "signoff/icm_quadrant.power.toml is not the grid's: copy build/icm_quadrant/power_sources.toml"; exit 1; }
 
 signoff-build-eco:
 	$(MAKE) --no-print-directory -j1 eco-route
+
+signoff-frozen: signoff-build-top
+	$(call signoff_steps,$(SIGNOFF_FROZEN_STEPS))
+
+# The ECO partition's sign-off needs only its own build, so it runs beside the top's re-time (eco-top); the rest
+# follows them.
+signoff-eco: signoff-build-eco signoff-build-top
+	@failed=""; \
+	echo "== make eco-top, beside make signoff-icm_slice_eco"; \
+	$(MAKE) --no-print-directory -j1 eco-top & top=$$!; \
+	$(MAKE) --no-print-directory -j1 signoff-icm_slice_eco || failed="$$failed signoff-icm_slice_eco"; \
+	wait $$top || failed="$$failed eco-top"; \
+	for step in $(SIGNOFF_ECO_STEPS); do \
+	  echo "== make $$step"; \
+	  $(MAKE) --no-print-directory -j1 $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make $@: FAIL in$$failed"; exit 1; fi; \
+	echo "make $@: every step passed"
 
 signoff-icm_slice signoff-icm_quadrant signoff-icm_slice_eco signoff-icm_quadrant_eco: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
