@@ -42,3 +42,5 @@ signoff_12,flat,flat timing of signoff_11 (ECO partition) and signoff_12 (ECO to
 signoff_13,icm_slice,full sign-off of route_slice_5 with the current bench (OPEN: die-area goal only; recorded),+5.4,0,+11.6,0,0 (deck),8128,bb4f300
 signoff_14,icm_quadrant,full sign-off of route_quadrant_7 with the current bench (OPEN: levels and die area; recorded),+33.7,0,+7.9,0,0 (deck),n/a,bb4f300
 release_1,both,clean-checkout make signoff at bb4f300: partition built (2 h 9 min); the top's build ran in the partition's folder (exported BUILD) and failed; stopped,n/a,n/a,n/a,n/a,n/a,n/a,bb4f300
+rebuild_1,icm_slice,final views from an empty build folder on a new machine (final report equal to route_slice_5),+5.4,0,+11.6,0,0 (router),8128,a0e654f
+rebuild_1,icm_quadrant,final from an empty build folder on a new machine (final report equal to route_quadrant_7),+33.7,0,+7.9,0,0 (router),64147,9a064c7

@@ -199,7 +199,18 @@ dict for {name net} $touched {
 }
 puts "eco_trim: [dict size $touched] nets to route again"
 report_corners eco_trimmed
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_trim_congestion.rpt
+# With every net to route again, the global routes are made afresh, as in the
+# repair stage: under the edge obstructions the incremental router's end
+# stopped with GRT-0232 (congestion too high) after this step's changes, where
+# a fresh route of the same database had no overflow. The incremental session
+# is closed first, with congestion allowed, since its routes are replaced; the
+# fresh route fails on any overflow.
+if {$::env(ECO_TRIM_REROUTE) eq "all"} {
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/reports/eco_trim_congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_trim_congestion.rpt
+}
 global_connect
 route_open_nets eco_trim
 write_trimmed
