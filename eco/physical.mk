@@ -67,10 +67,10 @@ eco-patch: eco-synth
 
 # ROUTE, REPAIR AND FINISH
 # eco_route sizes and legalizes the patch and routes it globally; eco_repair routes every net globally afresh, repairs
-# on those routes and routes in detail; eco_trim sizes on that route's extraction and routes every net again, under
-# obstructions outside the frozen partition's wire box, so that the abstract that the frozen top is routed against
-# stands; eco_edge measures the box (eco/scripts/edge.tcl). ECO_EDGE_CHECK_ONLY=1 with ECO_EDGE_DB measures a database
-# alone (make eco-edge-check).
+# on those routes and routes in detail; eco_trim sizes on that route's extraction and routes every net again from the
+# incremental global routes; eco_edge keeps the signal wires inside the frozen partition's wire box, so that the
+# abstract that the frozen top is routed against stands (eco/scripts/edge.tcl). ECO_EDGE_CHECK_ONLY=1 with ECO_EDGE_DB
+# measures a database alone (make eco-edge-check).
 ECO_VIEW_INPUTS = flow/scripts/abstract.tcl $(ECO_SDC) $(ECO_BUILD)/final.odb $(ECO_BUILD)/icm_slice.spef
 eco-route: eco-patch
 	@$(ECO_STAGE) --name eco_route --outputs eco_route.odb \
@@ -86,13 +86,12 @@ eco-route: eco-patch
 	  --inputs eco/scripts/extract_repair.tcl $(ECO_BUILD)/eco_repair.odb --vars RCX_RULES \
 	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/extract_repair.tcl
 	@$(ECO_STAGE) --name eco_trim --outputs eco_trim.odb \
-	  --inputs eco/scripts/trim.tcl eco/scripts/limits.tcl eco/scripts/bands.tcl eco/scripts/detail_route.tcl \
+	  --inputs eco/scripts/trim.tcl eco/scripts/limits.tcl eco/scripts/detail_route.tcl \
 	    flow/scripts/report_corners.tcl $(ECO_SDC) $(ECO_BUILD)/eco_repair.odb $(ECO_BUILD)/eco_repair.spef \
-	    $(ECO_BUILD)/eco_frozen.def $(ECO_BUILD)/eco_frozen.odb \
+	    $(ECO_BUILD)/eco_frozen.def \
 	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) ECO_TRIM_MARGIN ECO_TRIM_SLEW_LIMIT ECO_TRIM_REROUTE \
 	  -- $(ECO_ENV) ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN) ECO_TRIM_SLEW_LIMIT=$(ECO_TRIM_SLEW_LIMIT) \
-	    ECO_FROZEN_DEF=$(ECO_BUILD)/eco_frozen.def ECO_FROZEN_ODB=$(ECO_BUILD)/eco_frozen.odb \
-	    $(ECO_OPENROAD) eco/scripts/trim.tcl
+	    ECO_FROZEN_DEF=$(ECO_BUILD)/eco_frozen.def $(ECO_OPENROAD) eco/scripts/trim.tcl
 	@$(ECO_STAGE) --name eco_edge --outputs eco_edge.odb \
 	  --inputs eco/scripts/edge.tcl eco/scripts/bands.tcl eco/scripts/detail_route.tcl $(ECO_BUILD)/eco_trim.odb \
 	    $(ECO_BUILD)/eco_frozen.odb \

@@ -44,3 +44,4 @@ signoff_14,icm_quadrant,full sign-off of route_quadrant_7 with the current bench
 release_1,both,clean-checkout make signoff at bb4f300: partition built (2 h 9 min); the top's build ran in the partition's folder (exported BUILD) and failed; stopped,n/a,n/a,n/a,n/a,n/a,n/a,bb4f300
 rebuild_1,icm_slice,final views from an empty build folder on a new machine (final report equal to route_slice_5),+5.4,0,+11.6,0,0 (router),8128,a0e654f
 rebuild_1,icm_quadrant,final from an empty build folder on a new machine (final report equal to route_quadrant_7),+33.7,0,+7.9,0,0 (router),64147,9a064c7
+eco_slice_7,icm_slice,eco_route without its detailed route; trim under the edge obstructions with fresh global routes; 12 threads; clean route but timing missed; stopped at the frozen-table comparison,-24.3,-209.9,-1.3,0,0 (router),8356,b652707

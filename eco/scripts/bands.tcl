@@ -1,7 +1,7 @@
 # WIRE BOXES AND EDGE BANDS
-# Procedures shared by the trim stage, which routes under obstructions over the
-# bands outside the frozen partition's signal-wire box, and the edge stage,
-# which measures the result (eco/scripts/edge.tcl gives the reason).
+# Procedures of the edge stage (eco/scripts/edge.tcl gives the reason): the
+# frozen partition's signal-wire box, the nets outside it, and routing
+# obstructions over the bands between it and the die's edges.
 
 # Signal-wire shapes of a block (vias by their full box), as a dict from net
 # name to the box {xl yl xh yh} of that net's shapes.

@@ -5,12 +5,14 @@
 # reroute of the trim stage put wires of ten nets above and below that box
 # (down to 0.373 and up to 104.009 um), and the ECO top then failed its routing
 # check on 11 markers where frozen top wires cross the wider box (run
-# signoff_10). The trim stage now routes under routing obstructions over the
-# bands outside the frozen database's wire box (eco/scripts/bands.tcl). This
-# stage measures the trimmed database against that box. Should a net still
-# leave it, the stage routes that net again under the same obstructions,
-# removes them and measures again; it fails if any wire is still outside, so
-# the ECO partition's abstract keeps the frozen one's box.
+# signoff_10). This stage measures the frozen database's wire box, routes the
+# nets that leave it again under routing obstructions over the bands outside it
+# (eco/scripts/bands.tcl), removes the obstructions and measures the result. It
+# fails if any wire is still outside, so the ECO partition's abstract keeps the
+# frozen one's box. The trim stage routing under those obstructions itself
+# was tried (run eco_slice_7): its incremental global route then stopped with
+# GRT-0232, and a fresh global route of every net cost 45 ps of SS setup on the
+# patch's paths between the shared pool and the banks (-24.3 ps extracted).
 # With ECO_EDGE_CHECK_ONLY=1 it only measures ECO_EDGE_DB and fails on a wire
 # outside the box, so that the check can be run on its own.
 source eco/scripts/detail_route.tcl

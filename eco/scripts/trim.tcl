@@ -2,7 +2,6 @@ read_db $::env(BUILD)/eco_repair.odb
 source flow/scripts/report_corners.tcl
 source eco/scripts/detail_route.tcl
 source eco/scripts/limits.tcl
-source eco/scripts/bands.tcl
 
 # SIZING ON THE EXTRACTED REPAIR
 # The repair stage works on the global routes' parasitics, which read the
@@ -111,23 +110,6 @@ proc clear_dont_touch {} {
   }
 }
 
-# WIRES INSIDE THE FROZEN BOX
-# The reroute below runs under routing obstructions over the bands between the
-# die's lower and upper edges and the frozen database's signal-wire box, so
-# that the abstract of the ECO partition blocks no more than the frozen one,
-# which the frozen top is routed against (eco/scripts/edge.tcl measures it).
-# They stand before the global router starts, so that its grid has them too,
-# and go before the database is written.
-set frozen_box [frozen_wire_box $::env(ECO_FROZEN_ODB)]
-puts "eco_trim: frozen wire box [microns $frozen_box] um"
-set obstructions [edge_obstructions $block $frozen_box eco_trim]
-proc write_trimmed {} {
-  foreach obstruction $::obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  write_db $::env(BUILD)/eco_trim.odb
-}
-
 # REPAIR
 # The full reroute below moves the wires that this step sizes against: the
 # trim of run eco_slice_4 read +5.4 ps at SS before it and -2.1 ps after it.
@@ -161,7 +143,7 @@ if {[llength $changed] == 0} {
     $inst setPlacementStatus PLACED
   }
   report_corners eco_trimmed
-  write_trimmed
+  write_db $::env(BUILD)/eco_trim.odb
   exit
 }
 set_placement_padding -global -left $::env(PAD_DETAIL) -right $::env(PAD_DETAIL)
@@ -199,18 +181,7 @@ dict for {name net} $touched {
 }
 puts "eco_trim: [dict size $touched] nets to route again"
 report_corners eco_trimmed
-# With every net to route again, the global routes are made afresh, as in the
-# repair stage: under the edge obstructions the incremental router's end
-# stopped with GRT-0232 (congestion too high) after this step's changes, where
-# a fresh route of the same database had no overflow. The incremental session
-# is closed first, with congestion allowed, since its routes are replaced; the
-# fresh route fails on any overflow.
-if {$::env(ECO_TRIM_REROUTE) eq "all"} {
-  global_route -end_incremental -allow_congestion
-  global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/reports/eco_trim_congestion.rpt
-} else {
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_trim_congestion.rpt
-}
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_trim_congestion.rpt
 global_connect
 route_open_nets eco_trim
-write_trimmed
+write_db $::env(BUILD)/eco_trim.odb
