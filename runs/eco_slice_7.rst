@@ -47,10 +47,17 @@ endpoints missed at SS, 45 ps worse than the trim's +21.0 ps, where the incremen
 ps. ``make eco-route`` also stopped at its frozen-table comparison (59 cells moved and 323 resized, against 51 and 424
 in eco_slice_6; 35,245 nets rerouted).
 
+The conclusion first drawn, that the obstructions had stopped the incremental route, was wrong: the trim without
+obstructions (the script of eco_slice_6, on this run's repair) stopped at the same point with the same GRT-0232. The
+test on the repaired database alone had not made the trim's 443 changes, which are what the incremental end could not
+route. The repair of this run differs from eco_slice_6's (12 threads, and its budgets read on global routes rather
+than on an extraction), so its trim meets a congestion that eco_slice_6's did not.
+
 Decision
 --------
 
-The trim goes back to its incremental global route without obstructions, and ``eco_edge`` routes the few nets outside
-the box again, as in eco_slice_6 (run eco_slice_8). The shorter ``eco_route`` and the 12 threads stay. The late
+The trim goes back to its incremental global route without obstructions, with congestion allowed at its end so that
+the detailed router clears what is left (the stage still fails on any router violation), and ``eco_edge`` routes the
+few nets outside the box again, as in eco_slice_6 (run eco_slice_8). The shorter ``eco_route`` and the 12 threads stay. The late
 change thus routes the whole partition in detail three times (repair, trim, and the edge stage's router passes) in
 place of four.

@@ -10,8 +10,8 @@
 # (eco/scripts/bands.tcl), removes the obstructions and measures the result. It
 # fails if any wire is still outside, so the ECO partition's abstract keeps the
 # frozen one's box. The trim stage routing under those obstructions itself
-# was tried (run eco_slice_7): its incremental global route then stopped with
-# GRT-0232, and a fresh global route of every net cost 45 ps of SS setup on the
+# was tried (run eco_slice_7): with the fresh global route that it then needed
+# (its incremental end stopped with GRT-0232), it cost 45 ps of SS setup on the
 # patch's paths between the shared pool and the banks (-24.3 ps extracted).
 # With ECO_EDGE_CHECK_ONLY=1 it only measures ECO_EDGE_DB and fails on a wire
 # outside the box, so that the check can be run on its own.
