@@ -6,9 +6,7 @@ ECO_FROZEN_DB ?= build/icm_slice/final.odb
 ECO_FROZEN_DEF ?= $(ECO_FROZEN_DB:.odb=.def)
 ECO_FROZEN_SYNTH ?= build/icm_slice/1_synth.v
 ECO_SDC = constraints/icm_slice.sdc
-# 12 threads: the stages run beside the frozen top's build (6 threads) in make signoff, and alone or beside sign-off
-# runs after it. Runs up to eco_slice_6 were at 8.
-ECO_THREADS = 12
+ECO_THREADS = 8
 
 # The patch replaces about 5,100 cells, and routing only its 8,738 changed nets among the frozen wires had reached 70%
 # of the router's first pass after 45 minutes, with 11,873 violations. The whole partition is routed again from new
@@ -22,11 +20,6 @@ ECO_TRIM_MARGIN = 20
 ECO_TRIM_SLEW_LIMIT = 290
 ECO_TRIM_REROUTE = all
 export ECO_TRIM_MARGIN ECO_TRIM_SLEW_LIMIT ECO_TRIM_REROUTE
-
-# What the repair stage's setup margin adds for the gap between the patch's global routes and its extraction, in ps
-# (eco/scripts/repair.tcl): the cap of 60 ps that the measured gap of 97.5 ps took in run eco_slice_4.
-ECO_REPAIR_GRT_GAP = 60
-export ECO_REPAIR_GRT_GAP
 
 ECO_ENV = env LEVEL=icm_slice BUILD=$(ECO_BUILD) SDC_FILE=$(ECO_SDC) THREADS=$(ECO_THREADS) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_icm_slice) REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN_icm_slice) \
@@ -66,22 +59,24 @@ eco-patch: eco-synth
 	@grep -v "^  " $(ECO_BUILD)/eco_patch.txt
 
 # ROUTE, REPAIR AND FINISH
-# eco_route sizes and legalizes the patch and routes it globally; eco_repair routes every net globally afresh, repairs
-# on those routes and routes in detail; eco_trim sizes on that route's extraction and routes every net again from the
-# incremental global routes; eco_edge keeps the signal wires inside the frozen partition's wire box, so that the
-# abstract that the frozen top is routed against stands (eco/scripts/edge.tcl). ECO_EDGE_CHECK_ONLY=1 with ECO_EDGE_DB
-# measures a database alone (make eco-edge-check).
+# eco_edge keeps the signal wires inside the frozen partition's wire box, so that the abstract that the frozen top is
+# routed against stands (eco/scripts/edge.tcl). ECO_EDGE_CHECK_ONLY=1 with ECO_EDGE_DB measures a database alone
+# (make eco-edge-check).
 ECO_VIEW_INPUTS = flow/scripts/abstract.tcl $(ECO_SDC) $(ECO_BUILD)/final.odb $(ECO_BUILD)/icm_slice.spef
 eco-route: eco-patch
 	@$(ECO_STAGE) --name eco_route --outputs eco_route.odb \
-	  --inputs eco/scripts/route.tcl flow/scripts/report_corners.tcl $(ECO_SDC) $(ECO_BUILD)/eco_patch.odb \
+	  --inputs eco/scripts/route.tcl eco/scripts/detail_route.tcl flow/scripts/report_corners.tcl $(ECO_SDC) \
+	    $(ECO_BUILD)/eco_patch.odb \
 	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) \
 	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/route.tcl
+	@$(ECO_STAGE) --name eco_route_rcx --outputs eco_route.spef \
+	  --inputs eco/scripts/extract.tcl $(ECO_BUILD)/eco_route.odb --vars RCX_RULES \
+	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/extract.tcl
 	@$(ECO_STAGE) --name eco_repair --outputs eco_repair.odb \
 	  --inputs eco/scripts/repair.tcl eco/scripts/detail_route.tcl flow/scripts/report_corners.tcl $(ECO_SDC) \
-	    $(ECO_BUILD)/eco_route.odb \
-	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) ECO_REPAIR_GRT_GAP \
-	  -- $(ECO_ENV) ECO_REPAIR_GRT_GAP=$(ECO_REPAIR_GRT_GAP) $(ECO_OPENROAD) eco/scripts/repair.tcl
+	    $(ECO_BUILD)/eco_route.odb $(ECO_BUILD)/eco_route.spef \
+	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) \
+	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/repair.tcl
 	@$(ECO_STAGE) --name eco_repair_rcx --outputs eco_repair.spef \
 	  --inputs eco/scripts/extract_repair.tcl $(ECO_BUILD)/eco_repair.odb --vars RCX_RULES \
 	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/extract_repair.tcl
@@ -93,8 +88,7 @@ eco-route: eco-patch
 	  -- $(ECO_ENV) ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN) ECO_TRIM_SLEW_LIMIT=$(ECO_TRIM_SLEW_LIMIT) \
 	    ECO_FROZEN_DEF=$(ECO_BUILD)/eco_frozen.def $(ECO_OPENROAD) eco/scripts/trim.tcl
 	@$(ECO_STAGE) --name eco_edge --outputs eco_edge.odb \
-	  --inputs eco/scripts/edge.tcl eco/scripts/bands.tcl eco/scripts/detail_route.tcl $(ECO_BUILD)/eco_trim.odb \
-	    $(ECO_BUILD)/eco_frozen.odb \
+	  --inputs eco/scripts/edge.tcl eco/scripts/detail_route.tcl $(ECO_BUILD)/eco_trim.odb $(ECO_BUILD)/eco_frozen.odb \
 	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) \
 	  -- $(ECO_ENV) ECO_FROZEN_ODB=$(ECO_BUILD)/eco_frozen.odb $(ECO_OPENROAD) eco/scripts/edge.tcl
 	@$(ECO_STAGE) --name eco_final --outputs final.odb final.def final.v \

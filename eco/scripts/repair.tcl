@@ -4,7 +4,7 @@ source eco/scripts/detail_route.tcl
 
 # CORNERS
 # Setup and hold are repaired at the three corners that sign-off times, on the
-# global routes' parasitics of the patch.
+# extracted parasitics of the routed patch.
 suppress_message STA 1212
 define_corners slow typical fast
 foreach corner {slow typical fast} libs [list $::env(SLOW_LIBS) $::env(TYPICAL_LIBS) $::env(FAST_LIBS)] {
@@ -19,6 +19,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
 set_dont_use $::env(DONT_USE)
 
+# The port budgets count from the mean clock arrival, so the SDC is read after
+# the parasitics, and they are read again for the output loads it sets.
+set spef $::env(BUILD)/eco_route.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $spef
+}
+report_corners eco_routed
+
 # CELLS BEFORE THE REPAIR
 set block [ord::get_db_block]
 set masters [dict create]
@@ -27,14 +40,16 @@ foreach inst [$block getInsts] {
 }
 
 # PARASITICS FOR THE REPAIR
-# The nets are routed globally afresh, so that the repair reads the global
-# routes' parasitics. On a detailed-routed database it failed twice: read from
-# SPEF, its own moves are judged on wire-load estimates (EST-0027), a resize
-# outside an incremental global route stopped with SIGSEGV (run eco_slice_3),
-# and inside one a buffering move stopped with RSZ-0074, since the routes
-# loaded with a detailed-routed database reach only some of a net's pins.
-# The port budgets count from the mean clock arrival, so the SDC is read after
-# the parasitics, which are estimated again for the output loads it sets.
+# Every signal wire goes first and the nets are routed globally afresh, so that
+# the repair reads the global routes' parasitics. On the routed database
+# itself it failed twice: read from SPEF, its own moves are judged on
+# wire-load estimates (EST-0027), a resize outside an incremental global
+# route stopped with SIGSEGV (run eco_slice_3), and inside one a buffering
+# move stopped with RSZ-0074, since the routes loaded with a detailed-routed
+# database reach only some of a net's pins. Sized at placement parasitics, the
+# patch read +6.1 ps at SS before its route and -186.9 ps extracted after it,
+# because the patch's nets run between the banks and the shared pool.
+set slow_extracted [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -42,23 +57,15 @@ foreach net [$block getNets] {
 }
 global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/reports/eco_repair_grt_congestion.rpt
 estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -global_routing
 report_corners eco_repair_grt
 set slow_grt [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 
-# The global routes read the patch's nets between the banks and the shared
-# pool better than their extraction does: sized at placement parasitics, the
-# patch read -89.4 ps at SS on global routes and -186.9 ps extracted after a
-# detailed route of every net (run eco_slice_4). The setup margin takes in that
-# gap as ECO_REPAIR_GRT_GAP ps. Up to run eco_slice_6 the route stage routed
-# the patch in detail and extracted it only so that this stage could measure
-# the gap and cap it at 60 ps; eco_slice_4 measured 97.5 ps, so the cap
-# applied. That route took about 85 minutes, and the margin is now the cap
-# itself.
-set setup_margin [expr {$::env(REPAIR_SETUP_MARGIN) + $::env(ECO_REPAIR_GRT_GAP)}]
-puts [format "eco_repair: SS setup %.1f ps on global routes, setup margin %.1f ps" $slow_grt $setup_margin]
+# The setup margin takes in what the global routes' estimate reads better
+# than the extraction of the same patch did, up to 60 ps.
+set gap [expr {max(0.0, min(60.0, $slow_grt - $slow_extracted))}]
+set setup_margin [expr {$::env(REPAIR_SETUP_MARGIN) + $gap}]
+puts [format "eco_repair: SS setup %.1f ps extracted, %.1f ps on global routes, setup margin %.1f ps" \
+  $slow_extracted $slow_grt $setup_margin]
 
 # SLEW, CAPACITANCE, SETUP AND HOLD REPAIR
 repair_design

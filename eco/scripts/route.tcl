@@ -1,3 +1,4 @@
+source eco/scripts/detail_route.tcl
 source flow/scripts/report_corners.tcl
 
 read_db $::env(BUILD)/eco_patch.odb
@@ -89,10 +90,6 @@ foreach inst [$block getInsts] {
 # the patch's edits, so the patch stage only destroys wires.
 file mkdir $::env(BUILD)/reports
 global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/reports/eco_route_congestion.rpt
-estimate_parasitics -global_routing
-report_corners eco_route_grt
 
-# No detailed route here: the repair stage routes every net globally afresh
-# and then in detail, and the detailed route that stood here served only to
-# measure the gap between global routes and extraction (eco/scripts/repair.tcl).
+route_open_nets eco_route
 write_db $::env(BUILD)/eco_route.odb

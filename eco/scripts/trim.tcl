@@ -181,14 +181,7 @@ dict for {name net} $touched {
 }
 puts "eco_trim: [dict size $touched] nets to route again"
 report_corners eco_trimmed
-# The incremental end keeps the global routes that this step sized against,
-# with congestion allowed: on the repair of run eco_slice_7 it stopped with
-# GRT-0232 (congestion too high) after this step's changes, with or without the
-# edge obstructions, while a fresh global route of every net, which had no
-# overflow, reshaped the wires and cost 45 ps of SS setup. The detailed router
-# clears what overflow is left, and the stage fails if it leaves a violation.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(BUILD)/reports/eco_trim_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_trim_congestion.rpt
 global_connect
 route_open_nets eco_trim
 write_db $::env(BUILD)/eco_trim.odb

@@ -1,0 +1,8 @@
+read_db $::env(BUILD)/eco_route.odb
+
+# EXTRACTION
+# In a session of its own, because extraction drops the router's patches from
+# the database in memory.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD)/eco_route.spef
