@@ -46,3 +46,4 @@ rebuild_1,icm_slice,final views from an empty build folder on a new machine (fin
 rebuild_1,icm_quadrant,final from an empty build folder on a new machine (final report equal to route_quadrant_7),+33.7,0,+7.9,0,0 (router),64147,9a064c7
 eco_slice_7,icm_slice,eco_route without its detailed route; trim under the edge obstructions with fresh global routes; 12 threads; clean route but timing missed; stopped at the frozen-table comparison,-24.3,-209.9,-1.3,0,0 (router),8356,b652707
 eco_slice_8,icm_slice,trim with its incremental global route ended with congestion allowed (eco_slice_7's repair); clean route; setup missed; the late change's flow goes back to eco_slice_6's,-190.4,-24784.5,+10.1,1 gcell (allowed),0 (router),8356,aaa795f
+signoff_15,both,make signoff-frozen with the release bars on rebuild_1 (FAIL on the pending die-area goals and levels only; flat timing and own checks pass),+5.4 / +33.7,0,+11.6 / +7.9,0,0 (deck),8128 / n/a,b652707
