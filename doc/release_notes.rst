@@ -15,8 +15,11 @@ checks, and passes them all. That run has not been made, and it could not pass t
   utilization is 144.180 x 104.760 um (15,104 um2) against the goal's 143.532 x 104.760 um (15,040 um2), and the top
   is 83,628 um2 against 83,340. The locked outline was not used: this netlist would start in it at 54.25%.
 * While a partition's run is OPEN, the top's ``levels`` check stays open too, at both tops.
-* A clean-checkout ``make signoff`` with every step takes more than ten hours on this machine and has not been run
-  since the ECO configurations and ECO flat timing joined it. Each level was rebuilt from a clean checkout earlier
+* A clean-checkout ``make signoff`` with every step has not been run since the ECO configurations and ECO flat timing
+  joined it. It now runs the frozen and the ECO chains side by side once the partition is routed; on the machine of
+  run rebuild_1 it is estimated at five to six hours (the partition 70 minutes, the top 67, the frozen chain's checks
+  85 in signoff_15, the late change's stages about half the five hours they took on the earlier machine). Two ways of
+  shortening the late change's stages missed setup and were dropped (eco_slice_7 and eco_slice_8). Each level was rebuilt from a clean checkout earlier
   (runs route_slice_5 and route_quadrant_6); the late change was built by ``make eco-route`` and ``make eco-top`` on
   those builds (runs eco_slice_5 and eco_slice_6).
 * The first clean-checkout ``make signoff`` (run release_1, at bb4f300) rebuilt the partition byte for byte the same

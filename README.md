@@ -104,6 +104,15 @@ Open, each in `signoff/pending` with its figure:
   them; the verification plan's known weaknesses give the reasoning for each, none of it proved by a tool.
 * `make signoff` now also runs the two ECO configurations and ECO flat timing, with the release bars
   (`SIGNOFF_FLAGS`). A clean-checkout `make signoff` has not been run with these steps.
+* Both frozen levels were rebuilt from an empty build folder on a new machine (run rebuild_1): the final reports
+  equal those of route_slice_5 and route_quadrant_7 and the committed pictures came out byte for byte, in 70 and 67
+  minutes. The frozen chain of `make signoff` with the release bars (signoff_15) then failed only on the pending rows
+  (die area at both levels, `levels` at the top); flat timing, four-state, scan shift, the own checks and the
+  hand-off views passed.
+* Two ways of shortening the late change's flow were tried and dropped: the trim routed under the edge obstructions
+  with fresh global routes (eco_slice_7, SS setup -24.3 ps) and the trim's incremental route ended with congestion
+  allowed (eco_slice_8, -190.4 ps), both after a repair that read its margin without the route stage's detailed
+  route. The late change's scripts are those of eco_slice_6 again.
 * The own checks' bad inputs ran on this data: `make scan-shift-bad` found the two crossed chains (2 of 4 chains FAIL,
   427 flops out of place each) and `make checks-bad` found the all-SLVT partition, the half-size core and the 15.7 um
   channel; `make fourstate-bad` and `make flat-timing-bad` ran at signoff_5.
@@ -140,11 +149,16 @@ at efb634f).
 
 Each stage saves a database in `build/LEVEL/` and is redone only when the content of its inputs changes. Thread
 counts are fixed for each level in `flow/config.mk`, because placement, repair and routing repeat exactly only at the
-same count. `make signoff` builds the frozen top and the late change's partition side by side once the partition is
-routed; from an empty build folder it takes about nine hours on this machine (estimated from the stages' own times:
-partition 2.3 h, then the late change's partition 4.5 h beside the top's 2 h, then the four sign-off runs, about
-2 h). Its first run from a clean checkout (release_1) rebuilt the partition's database byte for byte and then
-failed on a variable that sent the top's build into the partition's folder, now fixed; it has not yet run to its end.
+same count. `make signoff` builds the partition to its final database, then runs two chains side by side: the
+frozen chain builds the top and runs the frozen design's sign-off, flat timing, own checks and hand-off views; the ECO
+chain builds the late change's partition, waits for the top, re-times it beside the ECO partition's sign-off, and runs
+the ECO top's sign-off, ECO flat timing and the ECO hand-off views. On the machine of run rebuild_1 the partition took
+70 minutes, the top 67 and the frozen chain's checks 85 (signoff_15); the late change's stages at 8 threads took
+about five hours on the earlier machine (route, repair and trim 80 to 90 minutes each, the edge stage 43; eco_slice_3
+to eco_slice_6), where the detailed routes ran about twice as long as on this one. Run eco_slice_9 times them here;
+a clean-checkout run is estimated at five to six hours, not yet made. Its first run from a
+clean checkout (release_1) rebuilt the partition's database byte for byte and then failed on a variable that sent
+the top's build into the partition's folder, now fixed; it has not yet run to its end.
 
 ## Hand-off
 
