@@ -19,7 +19,10 @@ checks, and passes them all. That run has not been made, and it could not pass t
   joined it. It now runs the frozen and the ECO chains side by side once the partition is routed; on the machine of
   run rebuild_1 it is estimated at five to six hours (the partition 70 minutes, the top 67, the frozen chain's checks
   85 in signoff_15, the late change's stages about half the five hours they took on the earlier machine). Two ways of
-  shortening the late change's stages missed setup and were dropped (eco_slice_7 and eco_slice_8). Each level was rebuilt from a clean checkout earlier
+  shortening the late change's stages missed setup and were dropped (eco_slice_7 and eco_slice_8).
+* ``make eco-route`` with eco_slice_6's scripts did not rebuild the late change's database on the machine of
+  rebuild_1 (run eco_slice_9): its trim already differed from eco_slice_5's, and its edge stage ended with 204 router
+  violations. Until that is found and mended, a clean ``make signoff`` fails at the late change's build. Each level was rebuilt from a clean checkout earlier
   (runs route_slice_5 and route_quadrant_6); the late change was built by ``make eco-route`` and ``make eco-top`` on
   those builds (runs eco_slice_5 and eco_slice_6).
 * The first clean-checkout ``make signoff`` (run release_1, at bb4f300) rebuilt the partition byte for byte the same

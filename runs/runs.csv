@@ -47,3 +47,4 @@ rebuild_1,icm_quadrant,final from an empty build folder on a new machine (final 
 eco_slice_7,icm_slice,eco_route without its detailed route; trim under the edge obstructions with fresh global routes; 12 threads; clean route but timing missed; stopped at the frozen-table comparison,-24.3,-209.9,-1.3,0,0 (router),8356,b652707
 eco_slice_8,icm_slice,trim with its incremental global route ended with congestion allowed (eco_slice_7's repair); clean route; setup missed; the late change's flow goes back to eco_slice_6's,-190.4,-24784.5,+10.1,1 gcell (allowed),0 (router),8356,aaa795f
 signoff_15,both,make signoff-frozen with the release bars on rebuild_1 (FAIL on the pending die-area goals and levels only; flat timing and own checks pass),+5.4 / +33.7,0,+11.6 / +7.9,0,0 (deck),8128 / n/a,b652707
+eco_slice_9,icm_slice,make eco-route with eco_slice_6's scripts on rebuild_1's partition; trim clean (87 cells against eco_slice_5's 65); eco_edge stopped with 204 router violations after DRT-1231; does not rebuild eco_slice_6,n/a,n/a,n/a,0,204 (router),n/a,6daac3e

@@ -113,6 +113,10 @@ Open, each in `signoff/pending` with its figure:
   with fresh global routes (eco_slice_7, SS setup -24.3 ps) and the trim's incremental route ended with congestion
   allowed (eco_slice_8, -190.4 ps), both after a repair that read its margin without the route stage's detailed
   route. The late change's scripts are those of eco_slice_6 again.
+* **The late change's database did not rebuild on this machine** (run eco_slice_9): `make eco-route` with
+  eco_slice_6's scripts and thread count on the rebuilt partition differed from eco_slice_5/6 by the trim (87 cells
+  changed against 65) and its edge stage ended with 204 router violations. Where the runs first differ is not
+  known. The late change's figures below are those of eco_slice_6 as recorded, not of a rebuild.
 * The own checks' bad inputs ran on this data: `make scan-shift-bad` found the two crossed chains (2 of 4 chains FAIL,
   427 flops out of place each) and `make checks-bad` found the all-SLVT partition, the half-size core and the 15.7 um
   channel; `make fourstate-bad` and `make flat-timing-bad` ran at signoff_5.
@@ -155,8 +159,9 @@ chain builds the late change's partition, waits for the top, re-times it beside 
 the ECO top's sign-off, ECO flat timing and the ECO hand-off views. On the machine of run rebuild_1 the partition took
 70 minutes, the top 67 and the frozen chain's checks 85 (signoff_15); the late change's stages at 8 threads took
 about five hours on the earlier machine (route, repair and trim 80 to 90 minutes each, the edge stage 43; eco_slice_3
-to eco_slice_6), where the detailed routes ran about twice as long as on this one. Run eco_slice_9 times them here;
-a clean-checkout run is estimated at five to six hours, not yet made. Its first run from a
+to eco_slice_6), where the detailed routes ran about twice as long as on this one; here (eco_slice_9) the route,
+repair and trim took 31, 37 and 34 minutes and the edge stage 29 before it failed. A clean-checkout run is estimated
+at five to six hours, not yet made, and would fail today at the late change's edge stage. Its first run from a
 clean checkout (release_1) rebuilt the partition's database byte for byte and then failed on a variable that sent
 the top's build into the partition's folder, now fixed; it has not yet run to its end.
 
