@@ -51,3 +51,4 @@ eco_slice_9,icm_slice,make eco-route with eco_slice_6's scripts on rebuild_1's p
 eco_slice_10,icm_slice,make eco-route with the patch's sweep in name order and PYTHONHASHSEED=0 (patch route and repair repeat byte for byte; a second run's final DEF netlist and SPEF body equal); trim closes its incremental global route before destroying wires and routes under the edge obstructions; eco_edge measured only; eco_swap made no swap,+16.6,0,+10.1,0,0 (router),8347,f64c917
 signoff_16,icm_slice_eco,make signoff-eco --record on eco_slice_10 (OPEN on the pending die-area goal only; 28 checks pass),+16.6,0,+10.1,0,0 (deck),8347,f64c917
 signoff_17,icm_quadrant_eco,same chain: frozen top re-timed with eco_slice_10's views (OPEN on pending levels and die area only); flat-timing-eco PASS (+16.0 SS / +6.7 FF) and hand-off ECO views built,+33.7,0,+7.9,0,0 (deck),n/a,f64c917
+release_2,both,clean-checkout make signoff at 7286e1e (2 h 49 min; every database and view rebuilt and equal to the signed-off builds); sign-off steps refused --release with --record and were run again with --release on the same builds: all four FAIL only on the pending die-area goals and levels; flat timing of both designs and own checks pass,+5.4 / +33.7 / +16.6 / +33.7,0,+11.6 / +7.9 / +10.1 / +7.9,0,0 (deck),8128 / 8347,7286e1e

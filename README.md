@@ -11,24 +11,52 @@ block.
 
 ![Routed top icm_quadrant, run route_quadrant_7](runs/icm_quadrant_routed.png)
 
-The design is **not signed off**. Both levels were rebuilt from a clean checkout (runs route_slice_5 and
-route_quadrant_6), and the top then went through the routed repair stage (route_quadrant_7). The partition's full
-sign-off runs (signoff_5, and signoff_13 with the current bench) pass every check and are open only on its die-area
-goal, which the netlist's size sets. The top's (signoff_6 and signoff_14) pass every check and are open only on its
-die-area goal and on `levels`, which stays open while the partition's run is OPEN. Flat timing passes in `func` and `shift` at SS and FF (signoff_6). The late change's
-partition, rebuilt by `make eco-route` on this machine and repeated in a second folder with the same final DEF and
-netlist (run eco_slice_10), passes every check of its sign-off run (signoff_16) but the die-area goal that it keeps
-from the frozen outline; the late change's top (signoff_17) passes every check but that goal and `levels`, and flat
-timing of the late change passes (signoff_17's record). Release 1.0 is not made
-(doc/release_notes.rst). Every open item is listed in `signoff/pending` and below.
-
 ![Routed ECO partition, run eco_slice_10](runs/icm_slice_eco_routed.png)
+
+The design is **not signed off**. Release 1.0 is commit 7286e1e: one `make signoff` from a clean checkout (run
+release_2) rebuilt both levels of the frozen design and the late change, each equal to the builds behind the
+recorded sign-off runs, and every check of all four configurations passes except the die-area goal and, at the tops,
+`levels`, which follows from it. Those rows are pending (below), so with the release bars all four configurations
+say SIGNOFF FAIL, and none says SIGNOFF PASS. Flat timing passes for both designs in `func` and `shift` at SS and FF.
+
+## Release 1.0
+
+Commit 7286e1e, run release_2 (`runs/release_2.rst`). `make signoff` ran in an empty clone with `build/` linked to an
+empty folder and rebuilt everything in 2 hours 49 minutes. Its sign-off steps had been given `--release --record`,
+which the command refuses, so those steps and flat timing (which needs their outputs) were run again on the same
+builds with the release bars alone; no stage was rebuilt.
+
+| configuration | verdict with the release bars | checks passed | failed, each a pending row |
+|---|---|---|---|
+| `icm_slice` | FAIL | 27 | die-area goal |
+| `icm_quadrant` | FAIL | 27 | die-area goal, `levels` |
+| `icm_slice_eco` | FAIL | 28 | die-area goal |
+| `icm_quadrant_eco` | FAIL | 28 | die-area goal, `levels` |
+
+Signed off: nothing, in the command's sense. Met at release: every other limit and goal of the four configurations
+(figures in the table below, which release_2 repeated exactly), flat timing of both designs, and the project's own
+checks (four-state, scan shift, SLVT share, utilization, channels, and each one's bad input).
+
+Misses left in `signoff/pending`:
+
+* Die area: 15,104 um2 (144.180 x 104.760 um) for each partition against 15,040 (143.532 x 104.760 um), and
+  83,628 um2 for each top against 83,340. Cause: the netlist that keeps the RTL's register names, which the rtl
+  check called for, is larger than the one the locked outline was taken from, and the specification fixes 54%
+  starting utilization. The limit so misstates the requirement, and no layout attempt can meet both. What stands
+  behind the figure: the earlier netlist routed in the locked outline (route_slice_1) failed the rtl check; the
+  netlist with the RTL's names at 54% gives 144.180 um (route_slice_2 to route_slice_5, release_2); the locked
+  outline with this netlist would start at 54.25% (the floorplan script's figure, not built).
+* `levels` at both tops: a partition run that is not PASS leaves the top's check open.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV unless stated. "Estimate" marks a figure that rests on ideal clocks,
 estimated parasitics, the partition's abstract or the register file's typical-only view. "Sign-off" figures are from
-the full `signoff run` of this commit's data.
+the full `signoff run` of this commit's data. Release 1.0 (run release_2, commit 7286e1e) gave again, unchanged, every
+figure below that a sign-off run, flat timing or an own check makes: slack, clock, IR drop, power, mutants, the bench's
+throughput and latencies, cell counts, scan, SLVT share, starting utilization, channels and the late change's counts.
+It did not measure the check-loop slack or the routed utilization, and the coverage percentages were not read from it
+(its coverage check passed).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -103,8 +131,9 @@ Open, each in `signoff/pending` with its figure:
   helper_mut) catches 26 of 30 and 18 of 20 at the partition, 30 of 30 and 18 of 20 at the top, 27 of 30 and 19 of 20
   at the ECO partition and 30 of 30 and 18 of 20 at the ECO top, all above the bars. The rest have no test that kills
   them; the verification plan's known weaknesses give the reasoning for each, none of it proved by a tool.
-* `make signoff` now also runs the two ECO configurations and ECO flat timing, with the release bars
-  (`SIGNOFF_FLAGS`). A clean-checkout `make signoff` has not been run with these steps.
+* `make signoff` also runs the two ECO configurations and ECO flat timing, with the release bars
+  (`SIGNOFF_FLAGS`, whose default is `--release`; the command refuses `--record` beside it, since the release bars
+  compare each figure with the record). Run release_2 made it from a clean checkout at 7286e1e.
 * Both frozen levels were rebuilt from an empty build folder on a new machine (run rebuild_1): the final reports
   equal those of route_slice_5 and route_quadrant_7 and the committed pictures came out byte for byte, in 70 and 67
   minutes. The frozen chain of `make signoff` with the release bars (signoff_15) then failed only on the pending rows
@@ -161,14 +190,11 @@ counts are fixed for each level in `flow/config.mk`, because placement, repair a
 same count. `make signoff` builds the partition to its final database, then runs two chains side by side: the
 frozen chain builds the top and runs the frozen design's sign-off, flat timing, own checks and hand-off views; the ECO
 chain builds the late change's partition, waits for the top, re-times it beside the ECO partition's sign-off, and runs
-the ECO top's sign-off, ECO flat timing and the ECO hand-off views. On the machine of run rebuild_1 the partition took
-70 minutes, the top 67 and the frozen chain's checks 85 (signoff_15); the late change's stages at 8 threads took
-about five hours on the earlier machine (route, repair and trim 80 to 90 minutes each, the edge stage 43; eco_slice_3
-to eco_slice_6), where the detailed routes ran about twice as long as on this one; here (eco_slice_10, sharing the
-cores with a second run) the route, repair and trim took 43, 60 and 43 minutes and the edge and swap stages two
-minutes. A clean-checkout run is estimated at five to six hours and has not been made. Its first run from a
-clean checkout (release_1) rebuilt the partition's database byte for byte and then failed on a variable that sent
-the top's build into the partition's folder, now fixed; it has not yet run to its end.
+the ECO top's sign-off, ECO flat timing and the ECO hand-off views. From a clean checkout on this machine (run release_2, 15 cores) the partition took 59 minutes,
+the top 53, the frozen chain's own checks and views 29, and the late change's stages 1 hour 43 minutes beside the
+top (route 32, repair 35, trim 31 minutes); the build ended after 2 hours 49 minutes. The four sign-off runs and flat
+timing then took about 1 hour 30 minutes, the frozen and the ECO steps side by side. An earlier first clean run
+(release_1) failed on a variable that sent the top's build into the partition's folder, since fixed.
 
 ## Hand-off
 
@@ -204,5 +230,5 @@ State:
 
 | design | state | run |
 |---|---|---|
-| frozen | every file built and gathered; each SDC read back without a warning, the top's `func` at SS with +33.7 ps of setup and +28.4 ps of hold slack and the partition's with +5.4 and +21.3 ps, as the flow's final reports give | route_slice_5, route_quadrant_7, `make handoff-views` |
-| ECO | every file built and gathered (`make eco-route`, `make eco-top`, `make handoff-eco-views`); each SDC read back without a warning | eco_slice_10, signoff_16, signoff_17 |
+| frozen | every file built and gathered; each SDC read back without a warning, the top's `func` at SS with +33.7 ps of setup and +28.4 ps of hold slack and the partition's with +5.4 and +21.3 ps, as the flow's final reports give | route_slice_5, route_quadrant_7, `make handoff-views`; built again in release_2 |
+| ECO | every file built and gathered (`make eco-route`, `make eco-top`, `make handoff-eco-views`); each SDC read back without a warning | eco_slice_10, signoff_16, signoff_17; built again in release_2 |
