@@ -362,7 +362,9 @@ handoff-eco-views:
 # runs the ECO design's sign-off, flat timing and hand-off views. Within a
 # chain every step runs whatever the one before it gave; a chain whose build
 # failed runs no step, and the target fails if any build or step failed. The
-# command runs with the release bars (SIGNOFF_FLAGS).
+# command runs with the release bars (SIGNOFF_FLAGS). --record cannot join
+# --release: the command refuses the pair, since a release compares its figures
+# with the record; write the record in a sign-off run of its own.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_FROZEN_STEPS = signoff-icm_slice signoff-icm_quadrant flat-timing flat-timing-bad fourstate fourstate-bad \
