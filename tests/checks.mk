@@ -82,3 +82,27 @@ checks-bad:
 	  --out $(CHECKS_BAD)/channels.txt > $(CHECKS_BAD)/channels.log 2>&1; \
 	  then echo "channel check passed channels of 15.7 um"; exit 1; fi
 	grep "^FAIL channel between u_slice_sw and u_slice_nw" $(CHECKS_BAD)/channels.log
+
+# CHECK LOOP SLACK
+# The partition's check loop at SS, func, on the routed database and its SPEF
+# (tests/checks/check_loop.tcl). The frozen partition by default; the late
+# change's with CHECK_LOOP_BUILD=build/icm_slice_eco, for information.
+CHECK_LOOP_BUILD ?= build/icm_slice
+CHECK_LOOP_TARGET_PS ?= 50
+CHECK_LOOP_OUT ?= $(CHECKS_DIR)/check_loop_$(notdir $(CHECK_LOOP_BUILD)).txt
+CHECK_LOOP_RUN = env CHECK_LOOP_DB=$(CHECK_LOOP_BUILD)/final.odb CHECK_LOOP_SPEF=$(CHECK_LOOP_BUILD)/icm_slice.spef \
+  CHECK_LOOP_TARGET_PS=$(CHECK_LOOP_TARGET_PS) openroad -no_init -no_splash -threads 4 -exit tests/checks/check_loop.tcl
+.PHONY: check-loop check-loop-bad
+
+check-loop:
+	$(CHECK_LOOP_RUN:env=env CHECK_LOOP_OUT=$(CHECK_LOOP_OUT) SDC_FILE=constraints/icm_slice.sdc)
+
+# The partition's SDC with the func period cut from 1,250 to 1,150 ps: every
+# loop path loses 100 ps, which the check must find below its target.
+check-loop-bad:
+	mkdir -p $(CHECKS_BAD)
+	sed 's/func 1250 flow 1250/func 1150 flow 1150/' constraints/icm_slice.sdc > $(CHECKS_BAD)/icm_slice_short.sdc
+	grep -q "func 1150" $(CHECKS_BAD)/icm_slice_short.sdc
+	if $(CHECK_LOOP_RUN:env=env CHECK_LOOP_OUT=$(CHECKS_BAD)/check_loop.txt SDC_FILE=$(CHECKS_BAD)/icm_slice_short.sdc) \
+	  > $(CHECKS_BAD)/check_loop.log 2>&1; then echo "check loop passed a period 100 ps short"; exit 1; fi
+	grep "^check loop: FAIL below $(CHECK_LOOP_TARGET_PS) ps" $(CHECKS_BAD)/check_loop.txt
