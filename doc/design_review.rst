@@ -52,7 +52,7 @@ covers it. Runs named ``test=...`` are testbench runs, and ``case ...`` names a 
      - high
      - Configuration writes ignore the read data and syndrome, write the dedicated counts, zero the borrowed counts and
        write fresh check bits.
-     - four-state reset simulation from unknown memory contents (``make fourstate``); sign-off's gate-level simulation, which fills the register files at random, on the synthesized and final netlists of both levels (``gatesim``, passed in run ``signoff_5`` at both levels, in ``signoff_6`` at the top, and in ``release_2`` at both levels of both designs)
+     - four-state reset simulation from unknown memory contents (``make fourstate``); sign-off's gate-level simulation, which fills the register files at random, on the synthesized and final netlists of both levels (``gatesim``, passed in run ``signoff_5`` at both levels, in ``signoff_6`` at the top, in ``release_2`` and in ``release_3``, the release 1.0.1 run, at both levels of both designs)
    * - R6
      - ``rst_n`` rises at edge E0. The pipelined reset holds the register block until E2 while ``ahb_hreadyout`` is high,
        so a write sampled at E1 is lost.
@@ -82,7 +82,7 @@ covers it. Runs named ``test=...`` are testbench runs, and ``case ...`` names a 
      - Views written one corner per session from an SDC without ``set_driving_cell``, 6 ps of hold margin at partition
        pins, the top's tree aimed at the partitions' insertion delay, partition minimum input delays from the top's
        launch times.
-     - ``make flat-timing`` at SS and FF in ``func`` and ``shift`` on the routed netlists and SPEF of both levels (run ``signoff_6``: passes in both modes at SS and FF, FF hold +8.1 ps, again in ``release_2``, and +6.7 ps with the late change there; run ``signoff_5`` had missed ``func`` at SS by 5.2 ps on one top path, because flat the port budgets count from a later reference register, which the top's 25 ps setup margin in its routed repair now covers)
+     - ``make flat-timing`` at SS and FF in ``func`` and ``shift`` on the routed netlists and SPEF of both levels (run ``signoff_6``: passes in both modes at SS and FF, FF hold +8.1 ps, again in ``release_2`` and ``release_3`` (release 1.0.1), and +6.7 ps with the late change there; run ``signoff_5`` had missed ``func`` at SS by 5.2 ps on one top path, because flat the port budgets count from a later reference register, which the top's 25 ps setup margin in its routed repair now covers)
    * - R10
      - 867 pins on a 60 um south edge fill 93% of the M5 and M7 slots, with no room for a supply strap.
      - low

@@ -146,18 +146,19 @@ twin, plus the eight macros, over the core. The shape keeps the plan's aspect ra
    * - quantity
      - value
    * - standard cells with scan flops
-     - 5,796 um2 (6,422 flops)
+     - 5,830 um2 (6,414 flops)
    * - macros
      - 8 x 234.1 um2 = 1,873 um2
    * - core
-     - 141.372 x 100.440 um (372 rows)
+     - 142.020 x 100.440 um (372 rows)
    * - die
-     - 143.532 x 104.760 um
+     - 144.180 x 104.760 um
    * - starting utilization
-     - 54.0%
+     - 54.00%
 
-The plan estimated 22,000 cells and 115 x 83 um. The netlist has 39,602 cells, so the partition is 1.6 times the
-planned area and the top grows with it (see Top).
+These are the netlist that keeps the RTL's register names, as the own utilization check and sign-off measured them
+in the release run (release_3). The plan estimated 22,000 cells and 115 x 83 um. The netlist has 40,036 cells, so the
+partition is 1.6 times the planned area and the top grows with it (see Top).
 
 Some sizes are set by the grid rather than by area:
 
@@ -229,17 +230,17 @@ The top places the four partitions as hard macros with ``place_macro``, which ke
    * - quantity
      - value
    * - die
-     - 365.688 x 227.880 um (plan 310 x 186)
+     - 366.984 x 227.880 um (plan 310 x 186; release_3)
    * - margins at the west, east and south edges
      - 4.32 um
    * - channel between north and south partitions
      - 9.72 um
    * - spine
-     - x from 147.852 to 217.836 um (69.984 um wide)
+     - x from 148.500 to 218.484 um (69.984 um wide)
    * - notch
      - the spine's width, 75.87 um tall (a third of the height), at the north end of the spine
    * - partitions
-     - SW (4.32, 4.32) R0, NW (4.32, 118.80) MX, SE (217.836, 4.32) MY, NE (217.836, 118.80) R180
+     - SW (4.32, 4.32) R0, NW (4.32, 118.80) MX, SE (218.484, 4.32) MY, NE (218.484, 118.80) R180
 
 The margins and the channel are multiples of the M4 pitch as well as of the row height, except that the channel is 9.72
 um (36 rows) rather than 10 um. The partition height is 0.024 um off the M4 pitch, and a channel with the same offset
@@ -309,7 +310,7 @@ Partition grid
 
 The partition routes signals on M2 to M6 and has no shape above M6, so the top can drop onto the M6 supply pins from M7
 anywhere over it. Static IR drop inside the partition, fed at its M6 pins, is 0.54% on VDD and 0.47% on VSS at
-50.1 mW (run signoff_5), against its share of 1.0% of the supply.
+50.1 mW (run release_3, as in signoff_5), against its share of 1.0% of the supply.
 
 Top grid
 ~~~~~~~~
@@ -352,7 +353,7 @@ modelled as the points where the M9 straps of its own net pass under its pad (41
 writes these points to ``power_sources.toml`` beside the top's databases, for the sign-off configuration's
 ``power.sources``, and makes the same strap pieces the top's supply pins, because pdngen would stretch pins of its own
 to the die edge and across the south pin band. The drop from the bumps, with the four partitions drawing their
-50.1 mW each, is 1.09% on VDD and 1.14% on VSS (run signoff_5, drop map ``runs/icm_quadrant_drop.png``) against its share
+50.1 mW each, is 1.09% on VDD and 1.14% on VSS (run release_3, as in signoff_5; drop map ``runs/icm_quadrant_drop.png``, drawn from release_3's voltage files) against its share
 of 2.0%; with the partition's own drop the sums are 1.63% and 1.61% against 3%.
 
 Clocking

@@ -30,7 +30,7 @@ signoff_6,flat,flat timing of signoff_5 (partition) and signoff_6 (top),+10.6,0,
 eco_slice_4,icm_slice,late change repaired on fresh global routes and routed clean; extracted,-29.6,-482.5,-2.8,0,0 (router),8344,d8c8b24
 eco_slice_4 (trim),icm_slice,sizing on the extraction (202 cells); reroute of 465 nets left 360 violations,+5.4 (estimated),0,+12.0 (estimated),0,360 (router),8356,d8c8b24
 eco_slice_4 (full),icm_slice,trim with every net routed again (router clean in 6 passes),-2.1,-2.7,+10.3,0,0 (router),8356,7ec12db
-signoff_7,icm_slice_eco,full sign-off of eco_slice_4 (FAIL: setup 2 endpoints, 31 slew pins, 6 clock buffers swapped, no record row),-2.1,-2.7,+10.3,0,0 (deck),8356,95dbd62
+signoff_7,icm_slice_eco,"full sign-off of eco_slice_4 (FAIL: setup 2 endpoints, 31 slew pins, 6 clock buffers swapped, no record row)",-2.1,-2.7,+10.3,0,0 (deck),8356,95dbd62
 eco_slice_5,icm_slice,trim with the frozen clock tree restored and kept; slew step on the extraction; 20 ps margin; every net routed again (clean in 10 passes); extracted,+15.6,0,+10.5,0,0 (router),8346,ce9e5f4
 signoff_8,icm_slice_eco,full sign-off of eco_slice_5 (OPEN: die-area goal only; recorded),+15.6,0,+10.5,0,0 (deck),8346,c41ee8a
 signoff_10,icm_quadrant_eco,full sign-off of the ECO top (FAIL: routing 11 markers against the ECO abstract; levels and die area open; recorded),+33.7,0,+7.9,0,11 (routing),n/a,3ae8833
@@ -52,3 +52,4 @@ eco_slice_10,icm_slice,make eco-route with the patch's sweep in name order and P
 signoff_16,icm_slice_eco,make signoff-eco --record on eco_slice_10 (OPEN on the pending die-area goal only; 28 checks pass),+16.6,0,+10.1,0,0 (deck),8347,f64c917
 signoff_17,icm_quadrant_eco,same chain: frozen top re-timed with eco_slice_10's views (OPEN on pending levels and die area only); flat-timing-eco PASS (+16.0 SS / +6.7 FF) and hand-off ECO views built,+33.7,0,+7.9,0,0 (deck),n/a,f64c917
 release_2,both,clean-checkout make signoff at 7286e1e (2 h 49 min; every database and view rebuilt and equal to the signed-off builds); sign-off steps refused --release with --record and were run again with --release on the same builds: all four FAIL only on the pending die-area goals and levels; flat timing of both designs and own checks pass,+5.4 / +33.7 / +16.6 / +33.7,0,+11.6 / +7.9 / +10.1 / +7.9,0,0 (deck),8128 / 8347,7286e1e
+release_3,both,clean-checkout make signoff at 5979075 (4 h 45 min; every database and view rebuilt from synthesis and equal to release 1.0's by the recorded digests); SIGNOFF PASS for icm_slice icm_quadrant icm_slice_eco and icm_quadrant_eco with the release bars; flat timing of both designs and own checks pass,+5.4 / +33.7 / +16.6 / +33.7,0,+11.6 / +7.9 / +10.1 / +7.9,0,0 (deck),8128 / 8347,5979075
