@@ -115,6 +115,15 @@ worst setup slack into each register group of the check loop::
 The partition's utilization: 54.00% at floorplan (the own check inside ``make signoff``) and 57.0% routed (the
 flow's ``10_final`` report: area 8128 um2).
 
+The spine's fill (``flow/scripts/spine_fill.py`` on the top's ``final.odb``, added after the release commit)::
+
+    spine fill: x 148.500 to 218.484 um, 26519 cells (1888 hold buffers), 3533.2 um2 of 10148.6 um2 of rows, 34.8%
+
+Given the partition's ``final.odb``, which is not a top, the script stops with "spine fill: FAIL, 8 partitions"
+(it counts the register files as blocks too). The top's own 79.0% of the flow's report counts the partitions as
+macros. The final netlists hold 1,888 hold buffers in the top (1,817 inserted after the tree, 71 at global route,
+none in the routed repair) and 3,962 in each partition.
+
 The drop map ``runs/icm_quadrant_drop.png`` was drawn from this run's voltage files by::
 
     python3 flow/scripts/drop_map.py --vdd build/signoff/icm_quadrant/ir/VDD.voltage.csv \
