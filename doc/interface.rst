@@ -129,9 +129,10 @@ Return
 ~~~~~~
 
 A return of h header and d data credits to a pool first repays the pool's borrowed count of each kind, up to that count.
-Repaid credits go back to the port's shared pool two cycles after the return's check. The rest is added to the dedicated
-count, which saturates at its field maximum (4095 header, 65535 data). A return whose sum exceeds the maximum raises
-``ecc_saturated`` for its bank, and the excess is lost. A return that reaches the maximum exactly raises no event.
+Repaid credits go back to the port's shared pool two cycles after the return's check, so a check in that cycle can lend
+them. The rest is added to the dedicated count, which saturates at its field maximum (4095 header, 65535 data). A return
+whose sum exceeds the maximum raises ``ecc_saturated`` for its bank, and the excess is lost. A return that reaches the
+maximum exactly raises no event.
 
 A return to an uncorrectable word changes nothing. It raises ``ecc_lost`` for its bank, and its header and data amounts
 appear on ``ecc_lost_header`` and ``ecc_lost_data`` in the same cycle, so the register block counts the credits lost.
@@ -370,10 +371,13 @@ messages of one wave are checked in the same cycle.
 Returns
 ~~~~~~~
 
-A port accepts one return a cycle when ``ret_ready`` is high. ``ret_ready`` is low while the partition is in reset, while
-``cfg_enable`` is low, and while the port's return queues might not hold one more return. The return joins its bank's queue
-(``RETURN_QUEUE_DEPTH`` entries, 4 by default, 2 to 8 accepted). A bank issues the head of its queue in a cycle without a
-debit, and an empty queue is bypassed.
+A port accepts one return a cycle when ``ret_ready`` is high. The return joins its bank's queue (``RETURN_QUEUE_DEPTH``
+entries, 2 by default, 2 to 8 accepted). A bank issues the head of its queue in a cycle without a debit, and an empty
+queue is bypassed.
+
+``ret_ready`` is registered from the port's queues as they stand after each cycle's enqueue and issue. It rises when every
+queue of the port has room for one more return, and once high it stays high only while every queue has room for two
+more. It is low while the partition is in reset and while ``cfg_enable`` is low.
 
 A waiting return or configuration op takes the slot after at most two debits in a row in its bank. The port's next wave then
 waits one cycle. So returns and configuration ops in a bank drain at one every third cycle at least, whatever the traffic.
@@ -400,12 +404,16 @@ Only the register block issues configuration requests, one at a time. Each gets 
    * - 2
      - invert bits
      - takes the current word as a read op does, encodes it afresh, inverts the enabled codeword bits a and b, and writes it;
-       the counts are kept; an uncorrectable word is not written and the response has ``cfg_rsp_error``
+       the counts are kept; an uncorrectable word is not written and the response has ``cfg_rsp_error``. If a equals b and
+       both are enabled, the bit is inverted twice and the fresh codeword is written unchanged
    * - 3
      - load shared pools
      - sets the port's shared header and data balances to ``cfg_req_wdata``; used only during initialization
 
 Ops 0 to 2 are ordered with the bank's other ops by issue, and see every older op of the word.
+
+A request at the pin in cycle q is issued in its bank from cycle q+2. The response of ops 0 to 2, like every ``ecc_``
+pulse of any op, is at the pins two cycles after the op's check, as a grant is. Op 3 is answered in cycle q+2.
 
 After an invert (op 2) no op is issued in the bank for four cycles, so the next op of the word reads the inverted
 codeword from the SRAM and raises its error event. Without the pause an op issued within four cycles would forward the
@@ -420,7 +428,8 @@ While the partition's pipelined reset is asserted every port is quiet: ``desc_re
 discarded without a grant or response. The shared pools are zero after reset. The pool words keep their contents, but
 they are undefined until initialization. Every clock gate is enabled while the local reset is asserted, so every register
 behind a gate sees at least one edge of its reset. In the first cycle after reset ends, ``desc_ready`` and ``ret_ready``
-stay low until ``cfg_enable`` rises.
+stay low until ``cfg_enable`` rises. A configuration request is taken from the third cycle in which ``rst_n`` is high at
+the partition pin. One sent in either of the two cycles before is discarded without a response.
 
 Top ``icm_quadrant``
 --------------------
@@ -523,12 +532,12 @@ Register block
 ~~~~~~~~~~~~~~
 
 The register block is an AHB-Lite slave. Only word transfers (``ahb_hsize`` 2) to word-aligned addresses are supported;
-any other size, or an unaligned address, is answered with ERROR. Writes complete with no wait state, register reads with one
-(so ``ahb_hrdata`` leaves a flop), and pool-word accesses with as many as the partition takes. A write to ``COMMAND``
-after initialization has started takes one wait state, because its response depends on ``ahb_hwdata`` bit 0, which
-arrives in the data phase. Reads of write-only registers return 0. Reads of unmapped addresses
-return 0, and writes to them or to read-only registers are ignored, both with OKAY. An ERROR response takes two cycles, as
-AHB-Lite requires.
+any other size, or an unaligned address, is answered with ERROR. Writes complete with no wait state. A read outside the
+pool-word window takes one (so ``ahb_hrdata`` leaves a flop), also when its register is write-only or its address is
+unmapped. Pool-word accesses wait for their partition (see Pool-word window). A write to ``COMMAND`` after
+initialization has started takes one wait state, because its response depends on ``ahb_hwdata`` bit 0, which arrives in
+the data phase. Reads of write-only registers return 0. Reads of unmapped addresses return 0, and writes to them or to
+read-only registers are ignored, both with OKAY. An ERROR response takes two cycles, as AHB-Lite requires.
 
 .. list-table::
    :header-rows: 1
@@ -600,11 +609,12 @@ AHB-Lite requires.
    * - 0x0090
      - ``WINDOW_INVERT``
      - WO
-     - inverts codeword bits of the selected word, keeping its counts: bit a [5:0], enable a [6], bit b [13:8], enable b [14]
+     - inverts codeword bits of the selected word, keeping its counts: bit a [5:0], enable a [6], bit b [13:8], enable b
+       [14]. If bit a equals bit b and both are enabled, the bit is inverted twice and the codeword is unchanged
 
-Every register reads 0 after reset. Unused register bits read 0. The error counters count every event of all four
-partitions, saturate at 0xFFFF_FFFF and are cleared only by reset. ``ERR_LOST`` counts dropped returns and the two amount
-counters add their credits.
+Every register except ``ID`` reads 0 after reset. Unused register bits read 0. The error counters count every event of
+all four partitions, saturate at 0xFFFF_FFFF and are cleared only by reset. ``ERR_LOST`` counts dropped returns and the
+two amount counters add their credits.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -628,11 +638,15 @@ traffic of that bank. An uncorrectable word is answered with ERROR. ``WINDOW_INV
 codeword for error injection, through the read-modify-write pipeline, so counts changed by traffic in flight are kept. An
 uncorrectable word is answered with ERROR and left as it is.
 
+A window read or invert, or a window write before initialization, is issued in its bank from the fifth cycle after its
+address phase. An OKAY response ends the data phase three cycles after the op's check, which is eleven cycles after the
+address phase when the bank is idle and no initialization runs. An ERROR response ends it one cycle later.
+
 ``WINDOW_WRITE`` is accepted only before initialization starts, and is answered with ERROR after that. A write of new
 counts to a word in use would zero its borrowed counts, and the credits that the egress ports hold would then come back to
 the dedicated count, creating credits. After initialization only ``WINDOW_INVERT`` changes a word.
 
-While initialization runs, window accesses wait (``ahb_hreadyout`` low) until it has completed.
+While initialization runs, window reads and inverts wait (``ahb_hreadyout`` low) until it has completed.
 
 Reset
 ~~~~~

@@ -32,11 +32,11 @@ Levels
 
 The partition instances are ``u_slice_sw`` (R0), ``u_slice_nw`` (MX), ``u_slice_se`` (MY) and ``u_slice_ne`` (R180).
 Ingress ports 0 and 1 go to SW, 2 and 3 to NW, 4 and 5 to SE, 6 and 7 to NE. ``RETURN_QUEUE_DEPTH`` is the return queue
-depth per bank, 4 by default and accepted from 2 to 8. It is a default of ``icm_slice`` and is never overridden at an
-instance. Both levels came out far above the plan's estimates. In the partition the denial-shadow tables (16 entries
-in each of the eight banks, about 9,200 cells) and the enables of some 6,400 flops account for most of the difference,
-and in the top the 32 two-entry skid buffers (about 8,800 cells). No depth reaches the estimate, so we use a depth of 2,
-the nearest to it. Both levels stay inside the specification's cell limits (44,000 and 28,000).
+depth per bank, 2 by default, 2 to 8 accepted. It is a default of ``icm_slice`` and is never overridden at an instance.
+Both levels came out far above the plan's estimates. In the partition the denial-shadow tables (16 entries in each of
+the eight banks, about 9,200 cells) and the enables of some 6,400 flops account for most of the difference, and in the
+top the 32 two-entry skid buffers (about 8,800 cells). No depth reaches the estimate, so the default is the smallest
+accepted depth, which comes nearest to it. Both levels stay inside the specification's cell limits (44,000 and 28,000).
 
 Partition pipeline
 ------------------
@@ -329,28 +329,29 @@ Top grid
    * - M7
      - vertical straps over everything, joining the partitions' M6 pins and the rails
      - 0.544
-     - 10.95
+     - 10.667 (from the die width)
    * - M8
      - horizontal mesh
-     - 1.6
-     - 12.0
+     - 2.0
+     - 6.0
    * - M9
      - vertical mesh
-     - 1.6
-     - 12.0
+     - 2.0
+     - 6.0
 
-The M7 pitch is adjusted from 10.8 um so that a strap pair falls in both the west and the east margin, whose short rows
-would otherwise float. Vias between the partitions' M6 and the M7 straps are placed at a cut pitch of 0.078 um, and
-between M8 and M9 at 0.114 um, because pdngen's default arrays break the deck's cut spacing there. M8 and M9 get a
-resistance (8.4 and 8.9 mohm per square) before the grid check, because the platform gives them none.
+The M7 pitch is derived from the die so that a strap pair falls in both the west and the east margin, whose short rows
+would otherwise float. The die width less 4.3 um is split into the whole number of steps nearest to 10.8 um, which gives
+10.667 um on the 366.984 um die. Vias between the partitions' M6 and the M7 straps are placed at a cut pitch of
+0.078 um, and between M8 and M9 at 0.114 um, because pdngen's default arrays break the deck's cut spacing there. M8 and
+M9 get a resistance (8.4 and 8.9 mohm per square) before the grid check, because the platform gives them none.
 
 Bumps
 ~~~~~
 
 The quadrant is fed from bumps on a 50 um grid for each rail, VDD and VSS staggered by 25 um in both directions. Bumps
-whose 16 um pad would leave the die or touch the notch are left out, which leaves 33 VDD and 22 VSS bumps. A bump is
-modelled as the points where the M9 straps of its own net pass under its pad (41 points for VDD, 30 for VSS). The flow
-writes these points to ``power_sources.toml`` beside the top's databases, for the sign-off configuration's
+whose 16 um pad would leave the die or touch the notch are left out, which leaves 33 VDD and 30 VSS bumps. A bump is
+modelled as points every 2 um along each M9 strap of its own net under its pad (670 points for VDD, 650 for VSS). The
+flow writes these points to ``power_sources.toml`` beside the top's databases, for the sign-off configuration's
 ``power.sources``, and makes the same strap pieces the top's supply pins, because pdngen would stretch pins of its own
 to the die edge and across the south pin band. The drop from the bumps, with the four partitions drawing their
 50.1 mW each, is 1.09% on VDD and 1.14% on VSS (run release_3, as in signoff_5; drop map ``runs/icm_quadrant_drop.png``, drawn from release_3's voltage files) against its share
