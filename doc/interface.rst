@@ -727,20 +727,26 @@ Late change: reserved shared header credits
 
 This rule is not in the frozen design. It goes in as an ECO on the routed partition.
 
-A request message (channel 0 to 3) to egress ports 28 to 31 is a restricted message. When it borrows header credits it
-may leave no fewer than two in the shared header pool, so that responses can always make progress.
+A request message (channel 0 to 3) to egress ports 28 to 31 is a restricted message. A restricted header borrower, a
+restricted message that borrows header credits, may leave no fewer than two credits in the shared header pool, so that
+responses can always make progress. The late change alters the shared check as follows.
 
-* A restricted header borrow is granted only if the shared header balance, less the header needs of every bank that
-  borrows header credits in that cycle, is at least 2.
-* A restricted header borrower is also granted only if the data needs of every bank that borrows data credits in that
-  cycle fit the shared data balance.
-* Every other bank leaves restricted header borrowers out of its header and data sums, so a denied restricted request
-  never blocks a response, and the pool still never lends more than it holds.
-* Restricted messages that take their header credits from the dedicated count are checked as before.
+* A bank whose message the shared pools cannot cover on its own is surely denied, and it asks nothing in the other
+  banks' sums. That is a header need above the shared header balance (above the balance less 2 for a restricted header
+  borrower), or a data need above the shared data balance.
+* Every other bank leaves restricted header borrowers out of its header and data sums, so a restricted request never
+  blocks a response.
+* A restricted header borrower counts every bank that asks in that cycle, except the restricted header borrowers in
+  higher banks, which count it in turn. It is granted only if the shared header balance, less its own header need and
+  those banks' header needs, is at least 2, and if the shared data balance covers its own data need and those banks'
+  data needs.
+* Restricted messages that take their header credits from the dedicated count are checked like any other message.
 
-Every sum above counts each bank whose message borrows, including a shadowed one, as the frozen shared check does. A
-bank whose word is uncorrectable asks nothing. The data rule applies to a restricted header borrower whether or not it
-borrows data itself.
+Every sum counts each asking bank, including a shadowed one, as the frozen shared check does. A bank whose word is
+uncorrectable asks nothing. The data rule applies to a restricted header borrower whether or not it borrows data
+itself. So the pool never lends more than it holds, and after a cycle that grants a restricted header borrow at least
+two shared header credits are left. Two restricted header borrowers that each fit but not together are not denied
+together: the lower bank is granted, and the other one on a replay once credits are back.
 
 Without the reserve the port can deadlock when the spine link returns request credits only after responses have moved.
 In the case that the message model found (Protocol models), the shared header pool holds 3, two requests to egress port
@@ -757,9 +763,11 @@ that their own pool or the two reserved credits can cover:
 * a response's header need is at most 2, or within its channel's dedicated header size (``DEDICATED[c]``, c = 4 to 7);
 * a response's data need is within its channel's dedicated data size, because no data credits are reserved.
 
-A response outside these bounds can wait for ever on shared credits that restricted requests hold. A pool's dedicated
-count comes back to its size once the responses before it have drained, so within these bounds a denied response is
-granted on a later replay. A restricted request that has to borrow h header credits is granted only while the shared
+A pool's dedicated count comes back to its size once the responses before it have drained, and while only restricted
+requests hold shared credits the shared header balance is at least 2. So a denied response within these bounds is
+granted on a later replay, unless a lower bank of that descriptor holds an unrestricted message that asks for shared
+credits the pools could cover on their own. A response outside these bounds can wait for ever on shared credits that
+restricted requests hold. A restricted request that has to borrow h header credits is granted only while the shared
 header balance is at least h + 2, so it is never granted if the port's shared header size (``SHARED[q]``) is below h + 2
 and its dedicated count does not cover it. The register block does not check these bounds. The sizes written before
 initialization must keep them.

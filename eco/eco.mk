@@ -4,11 +4,12 @@
 #
 # rtl.patch touches the check stage only. Each bank decodes a restricted message (a request on channels 0 to 3 to
 # egress ports 28 to 31) from its registered check-stage word address and hands it to the port's shared pool, so
-# icm_bank.sv gains one output and icm_port.sv one bus. In icm_shared_pool.sv the unrestricted banks leave restricted
-# header borrowers out of their header and data sums, and a restricted header borrower is granted only when the
-# balance covers every borrowing bank's header need plus two and every bank's data need. The subset sums that are
-# formed a stage early serve both checks, so the patch adds 15 header comparators and a few selects, no flop, and
-# renames no register.
+# icm_bank.sv gains one output and icm_port.sv one bus. In icm_shared_pool.sv a bank that the balance cannot cover on
+# its own asks nothing in the other banks' sums, the unrestricted banks leave restricted header borrowers out of
+# theirs, and a restricted header borrower is granted only when the balance covers its own needs, the needs of the
+# banks it counts and two header credits more. It counts every asking bank but the restricted header borrowers above
+# it. The subset sums that are formed a stage early serve every check, and their single-bank entries give the
+# cover-alone test, so the patch adds 15 header comparators and selects, no flop, and renames no register.
 #
 # tb.patch adds the bench run test=late_change, which plays the cases listed in eco/cases/late_change.txt, or those
 # that +case= names. The run test=cases plays a case from eco/cases in place of the frozen one of the same name,

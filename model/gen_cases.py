@@ -385,8 +385,12 @@ def shared_contention(c):
         c.comment("request to egress 28 and response to egress 1, frozen design: the response is denied")
         c.desc(1, [M(28, 0, 1, 0), M(1, 4, 2, 0)], expect=0b01)
 
-    c.comment("a denied lower bank still counts; a later wave sees the full pool")
-    c.desc(2, [M(0, 1, 1, 5), M(1, 1, 0, 3), M(5, 1, 0, 3)], expect=0b100)
+    if c.late_change:
+        c.comment("a lower bank that the balance cannot cover on its own asks nothing")
+        c.desc(2, [M(0, 1, 1, 5), M(1, 1, 0, 3), M(5, 1, 0, 3)], expect=0b110)
+    else:
+        c.comment("a denied lower bank still counts; a later wave sees the full pool")
+        c.desc(2, [M(0, 1, 1, 5), M(1, 1, 0, 3), M(5, 1, 0, 3)], expect=0b100)
 
     c.comment("a dedicated debit asks nothing of the shared pool")
     c.desc(3, [M(0, 2, 0, 8), M(1, 1, 0, 4), M(2, 1, 0, 1)], expect=0b011)
@@ -404,6 +408,8 @@ def shared_contention(c):
     c.word(0, 7, 1, (0, 0, 0, 1))
     c.word(1, 28, 0, (0, 0, 0, 0) if c.late_change else (0, 1, 0, 0))
     c.word(1, 1, 4, (0, 2, 0, 0) if c.late_change else (0, 1, 0, 0))
+    if c.late_change:
+        c.word(2, 1, 1, (0, 0, 0, 3))
     c.word(2, 5, 1, (0, 0, 0, 3))
     c.word(3, 0, 2, (0, 0, 0, 0))
     c.word(3, 1, 1, (0, 0, 0, 4))
@@ -894,9 +900,9 @@ def late_two_restricted(c):
     c.comment("two that would leave fewer, beside a response that is granted because it leaves them out")
     c.desc(6, [M(2, 4, 2, 0), M(28, 0, 1, 0), M(29, 1, 1, 0)], expect=0b001)
 
-    c.comment("the reserve counts an unrestricted lower bank as well: balance 6 passes, balance 5 does not")
+    c.comment("the reserve counts an unrestricted lower bank as well: balance 6 passes both, balance 5 the lower one")
     c.desc(7, [M(0, 4, 2, 0), M(30, 2, 1, 0), M(31, 3, 1, 0)], expect=0b111)
-    c.desc(3, [M(0, 4, 2, 0), M(30, 2, 1, 0), M(31, 3, 1, 0)], expect=0b001)
+    c.desc(3, [M(0, 4, 2, 0), M(30, 2, 1, 0), M(31, 3, 1, 0)], expect=0b011)
 
     c.comment("two restricted requests in one bank are checked one after the other")
     c.desc(4, [M(28, 0, 1, 0), M(28, 1, 1, 0)], expect=0b01)
@@ -907,7 +913,8 @@ def late_two_restricted(c):
     c.word(6, 28, 0, (0, 0, 0, 0))
     c.word(7, 31, 3, (0, 1, 0, 0))
     c.word(3, 0, 4, (0, 2, 0, 0))
-    c.word(3, 30, 2, (0, 0, 0, 0))
+    c.word(3, 30, 2, (0, 1, 0, 0))
+    c.word(3, 31, 3, (0, 0, 0, 0))
     c.word(4, 28, 0, (0, 1, 0, 0))
     c.word(4, 28, 1, (0, 0, 0, 0))
     c.end()
@@ -921,7 +928,7 @@ def late_data_borrower(c):
     c.desc(0, [M(28, 0, 1, 8), M(1, 0, 0, 12)], expect=0b10)
 
     c.comment("the data rule applies to a restricted header borrower that borrows no data")
-    c.desc(1, [M(28, 0, 1, 0), M(1, 0, 0, 20)], expect=0b00)
+    c.desc(1, [M(28, 0, 1, 0), M(1, 0, 0, 10), M(2, 0, 0, 10)], expect=0b010)
 
     c.comment("exactly 16 data credits: both granted")
     c.desc(2, [M(0, 0, 0, 10), M(29, 0, 1, 6)], expect=0b11)
@@ -932,6 +939,7 @@ def late_data_borrower(c):
     c.word(0, 28, 0, (0, 0, 0, 0))
     c.word(0, 1, 0, (0, 0, 0, 12))
     c.word(1, 28, 0, (0, 0, 0, 0))
+    c.word(1, 1, 0, (0, 0, 0, 10))
     c.word(2, 0, 0, (0, 0, 0, 10))
     c.word(2, 29, 0, (0, 1, 0, 6))
     c.word(3, 28, 0, (0, 0, 0, 0))
@@ -1067,6 +1075,79 @@ def late_beyond_reserve(c):
     c.drain()
     c.word(6, 30, 2, (0, 0, 0, 0))
     c.word(7, 30, 2, (0, 3, 0, 0))
+    c.end()
+
+
+@late_case
+def late_replay_restricted(c):
+    c.start(shared={0: (7, 0), 1: (7, 4), 2: (7, 0)})
+
+    c.comment("two restricted header borrowers that fit one at a time: the lower bank is granted, the other replayed")
+    c.desc(0, [M(28, 3, 3, 0), M(29, 2, 3, 0)], expect=0b01)
+    c.desc(2, [M(29, 1, 3, 0), M(31, 0, 3, 0)], expect=0b01)
+    c.comment("the data rule alike: 4 data credits, 3 asked by each")
+    c.desc(1, [M(28, 0, 1, 3), M(29, 1, 1, 3)], expect=0b01)
+    c.drain()
+
+    c.comment("each replay of the denied message alone is denied while the first holds the credits")
+    for _ in range(2):
+        c.desc(0, [M(29, 2, 3, 0)], expect=0)
+        c.desc(2, [M(31, 0, 3, 0)], expect=0)
+        c.desc(1, [M(29, 1, 1, 3)], expect=0)
+        c.drain()
+
+    c.comment("once the first one's credits are back, the replay is granted")
+    c.ret(28, R(0, 3, 3, 0))
+    c.ret(29, R(2, 1, 3, 0))
+    c.ret(28, R(1, 0, 1, 3))
+    c.wait(40)
+    c.desc(0, [M(29, 2, 3, 0)], expect=1)
+    c.desc(2, [M(31, 0, 3, 0)], expect=1)
+    c.desc(1, [M(29, 1, 1, 3)], expect=1)
+    c.drain()
+    c.word(0, 28, 3, (0, 0, 0, 0))
+    c.word(0, 29, 2, (0, 3, 0, 0))
+    c.word(2, 31, 0, (0, 3, 0, 0))
+    c.word(1, 29, 1, (0, 1, 0, 3))
+    c.end()
+
+
+@late_case
+def late_replay_response(c):
+    c.start(shared={0: (5, 0), 1: (5, 0), 2: (5, 0)})
+
+    c.comment("restricted requests take three header credits of five and leave the reserve")
+    for port in range(3):
+        c.desc(port, [M(28, 0, 3, 0)], expect=1)
+    c.drain()
+
+    c.comment("a lower request that the balance of two cannot cover is left out of the response's sum")
+    c.desc(0, [M(4, 0, 3, 0), M(1, 4, 2, 0)], expect=0b10)
+    c.desc(2, [M(3, 4, 2, 0), M(6, 0, 3, 0)], expect=0b01)
+    c.comment("the data rule alike: a lower request that borrows data of an empty pool asks nothing")
+    c.desc(1, [M(4, 0, 1, 1), M(1, 4, 2, 0)], expect=0b10)
+    c.drain()
+
+    c.comment("the responses' credits come back, then the restricted requests', and the replayed requests follow")
+    c.ret(1, R(0, 4, 2, 0))
+    c.ret(3, R(2, 4, 2, 0))
+    c.ret(1, R(1, 4, 2, 0))
+    c.wait(40)
+    c.desc(0, [M(4, 0, 3, 0)], expect=0)
+    c.desc(2, [M(6, 0, 3, 0)], expect=0)
+    c.desc(1, [M(4, 0, 1, 1)], expect=0)
+    c.drain()
+    for port in range(3):
+        c.ret(28, R(port, 0, 3, 0))
+    c.wait(40)
+    c.desc(0, [M(4, 0, 3, 0)], expect=1)
+    c.desc(2, [M(6, 0, 3, 0)], expect=1)
+    c.desc(1, [M(4, 0, 1, 1)], expect=0)
+    c.drain()
+    c.word(0, 4, 0, (0, 3, 0, 0))
+    c.word(0, 1, 4, (0, 0, 0, 0))
+    c.word(2, 6, 0, (0, 3, 0, 0))
+    c.word(1, 4, 0, (0, 0, 0, 0))
     c.end()
 
 

@@ -355,10 +355,26 @@ class IngressPort:
     def reserved(self, item):
         return self.options.late_change and item.message.restricted and item.ask_header.hi > 0
 
-    def reserve_pass(self, checks):
-        header = sum(item.ask_header.hi for item in checks)
-        data = sum(item.ask_data.hi for item in checks)
-        return self.shared_header - header >= RESERVED_HEADER and self.shared_data >= data
+    def alone_pass(self, item):
+        # a bank that the balance cannot cover on its own is surely denied and asks nothing of the others
+        reserve = RESERVED_HEADER if self.reserved(item) else 0
+        header = item.ask_header.hi
+        data = item.ask_data.hi
+        return (header == 0 or self.shared_header >= header + reserve) and (data == 0 or self.shared_data >= data)
+
+    def reserve_pass(self, checks, index, counted):
+        # a restricted header borrower counts every other asking bank but the restricted header borrowers above it
+        header = 0
+        data = 0
+        for other, item in enumerate(checks):
+            if other == index or not counted[other]:
+                continue
+            if other < index or not self.reserved(item):
+                header += item.ask_header.hi
+                data += item.ask_data.hi
+        own = checks[index]
+        return (self.shared_header - header - own.ask_header.hi >= RESERVED_HEADER
+                and self.shared_data - data >= own.ask_data.hi)
 
     def check_wave(self, entries, check, first_valid, denied_pools, counters):
         checks = []
@@ -377,16 +393,19 @@ class IngressPort:
             checks.append(BankCheck(slot, message, word, poisoned, shadowed,
                                     Span(low[0], asks[0]), Span(low[1], asks[1])))
 
-        reserve_ok = self.reserve_pass(checks)
+        counted = [not self.options.late_change or self.alone_pass(item) for item in checks]
         lower_header = Span(0, 0)
         lower_data = Span(0, 0)
-        for item in checks:
+        for index, item in enumerate(checks):
             reserved = self.reserved(item)
             if not (item.poisoned or item.shadowed):
                 header_ok = self.shared_pass(self.shared_header, lower_header, item.ask_header.hi)
                 data_ok = self.shared_pass(self.shared_data, lower_data, item.ask_data.hi)
-                item.granted = (reserve_ok if reserved else header_ok) and data_ok
-            if not reserved:
+                if reserved:
+                    item.granted = self.reserve_pass(checks, index, counted) and data_ok
+                else:
+                    item.granted = header_ok and data_ok
+            if counted[index] and not reserved:
                 lower_header = Span(lower_header.lo + item.ask_header.lo, lower_header.hi + item.ask_header.hi)
                 lower_data = Span(lower_data.lo + item.ask_data.lo, lower_data.hi + item.ask_data.hi)
 

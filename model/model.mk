@@ -22,14 +22,15 @@ model:
 # Each copy carries one fault, and the run passes only when the model reports it.
 model-bad:
 	$(MODEL_RUN) no_data_rule $(MESSAGE_MODEL) --label model-bad \
-	  --replace '        data_ok := shared_data >= all_data;' \
-	            '        data_ok := ask_data[p] = 0 | shared_data >= lower_data + ask_data[p];' \
+	  --replace '        data_ok := shared_data >= others_data + ask_data[p];' \
+	            '        data_ok := ask_data[p] = 0 | shared_data >= ask_data[p];' \
 	  --expect 'shared data pool lends more than it holds'
 	$(MODEL_RUN) repay_lost $(MESSAGE_MODEL) --label model-bad \
 	  --replace '  shared_header := shared_header + repaid_header[p];' '  shared_header := shared_header;' \
 	  --expect 'invariant "shared pools conserve credits" failed'
 	$(MODEL_RUN) restricted_counted $(MESSAGE_MODEL) --label model-bad \
-	  --replace '        if bank[q] < bank[p] & !restricted[q] then' '        if bank[q] < bank[p] then' \
+	  --replace '          counted := alone[q] & bank[q] < bank[p] & !restricted[q];' \
+	            '          counted := alone[q] & bank[q] < bank[p];' \
 	  --expect '$(DEADLOCK)'
 	$(MODEL_RUN) no_history2 $(BANK_MODEL) --label model-bad --set DEBIT_RUN=false \
 	  --replace 'history1_op.valid & history1_op.word = read_op.word;' 'false;' \

@@ -565,7 +565,7 @@ class LateChangeTest(unittest.TestCase):
     def test_reserve_counts_higher_and_lower_banks(self):
         slots = [M(0, 4, 2, 0), M(30, 2, 1, 0), M(31, 3, 1, 0)]
         self.assertEqual(both_masks(slots, (6, 0)), (0b111, 0b111))
-        self.assertEqual(both_masks(slots, (5, 0)), (0b111, 0b001))
+        self.assertEqual(both_masks(slots, (5, 0)), (0b111, 0b011))
         slots = [M(28, 0, 1, 0), M(3, 5, 2, 0)]
         self.assertEqual(both_masks(slots, (5, 0)), (0b11, 0b11))
         self.assertEqual(both_masks(slots, (4, 0)), (0b11, 0b10))
@@ -577,7 +577,30 @@ class LateChangeTest(unittest.TestCase):
         self.assertEqual(both_masks([M(28, 0, 1, 8), M(1, 0, 0, 12)], (10, 16)), (0b01, 0b10))
         self.assertEqual(both_masks([M(0, 0, 0, 10), M(29, 0, 1, 6)], (10, 16)), (0b11, 0b11))
         # the data rule binds a restricted header borrower even when it borrows no data
-        self.assertEqual(both_masks([M(28, 0, 1, 0), M(1, 0, 0, 20)], (10, 16)), (0b01, 0b00))
+        slots = [M(28, 0, 1, 0), M(1, 0, 0, 10), M(2, 0, 0, 10)]
+        self.assertEqual(both_masks(slots, (10, 16)), (0b011, 0b010))
+        # but not through a bank whose data need is above the balance on its own
+        self.assertEqual(both_masks([M(28, 0, 1, 0), M(1, 0, 0, 20)], (10, 16)), (0b01, 0b01))
+
+    def test_two_restricted_borrowers_that_fit_one_at_a_time(self):
+        # the lower bank is granted in both bank orders, for header and for data
+        self.assertEqual(both_masks([M(28, 3, 3, 0), M(29, 2, 3, 0)], (7, 0)), (0b11, 0b01))
+        self.assertEqual(both_masks([M(29, 1, 3, 0), M(31, 0, 3, 0)], (7, 0)), (0b11, 0b01))
+        self.assertEqual(both_masks([M(31, 0, 3, 0), M(29, 1, 3, 0)], (7, 0)), (0b11, 0b10))
+        self.assertEqual(both_masks([M(28, 0, 1, 3), M(29, 1, 1, 3)], (7, 4)), (0b01, 0b01))
+        # one that cannot keep the reserve on its own leaves the other alone
+        self.assertEqual(both_masks([M(28, 0, 3, 0), M(29, 1, 1, 0)], (4, 0)), (0b11, 0b10))
+
+    def test_surely_denied_lower_bank_asks_nothing(self):
+        # a request that the balance cannot cover, for header or for data, leaves the response above it the pool
+        q = quadrant(shared={0: (2, 0)}, late_change=True)
+        self.assertEqual(q.descriptor(0, [M(4, 0, 3, 0), M(1, 4, 2, 0)]).mask, 0b10)
+        q = quadrant(shared={0: (2, 0)}, late_change=True)
+        self.assertEqual(q.descriptor(0, [M(4, 0, 1, 1), M(1, 4, 2, 0)]).mask, 0b10)
+        # the frozen design counts both
+        self.assertEqual(both_masks([M(4, 0, 3, 0), M(1, 4, 2, 0)], (2, 0)), (0b00, 0b10))
+        # a lower request that the balance covers on its own still counts
+        self.assertEqual(both_masks([M(4, 0, 1, 0), M(1, 4, 2, 0)], (2, 0)), (0b01, 0b01))
 
     def test_shadowed_restricted_borrower_still_counts_in_the_reserve(self):
         # counted, it leaves 3 - 2 for the bank above; left out, that bank would be granted with 3 - 1

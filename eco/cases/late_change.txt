@@ -7,3 +7,5 @@ late_data_borrower
 late_random
 late_deadlock
 late_beyond_reserve
+late_replay_restricted
+late_replay_response

@@ -178,19 +178,17 @@ var
   ask_header: array [pool_t] of need_t;
   ask_data: array [pool_t] of need_t;
   restricted: array [pool_t] of boolean;
+  alone: array [pool_t] of boolean;
   ok: array [pool_t] of boolean;
-  all_header: sum_t;
-  all_data: sum_t;
-  lower_header: sum_t;
-  lower_data: sum_t;
+  counted: boolean;
+  others_header: sum_t;
+  others_data: sum_t;
   header_ok: boolean;
   data_ok: boolean;
 begin
   w := queue[e].wave;
 
   -- asks
-  all_header := 0;
-  all_data := 0;
   for p: pool_t do
     present[p] := queue[e].count[p] > w;
     ask_header[p] := 0;
@@ -200,28 +198,38 @@ begin
       if dedicated_data[p] < need_data[p] then ask_data[p] := need_data[p]; end;
     end;
     restricted[p] := LATE_CHANGE & restricted_pool(p) & ask_header[p] > 0;
-    all_header := all_header + ask_header[p];
-    all_data := all_data + ask_data[p];
+  end;
+
+  -- a pool that the balance cannot cover on its own asks nothing of the others
+  for p: pool_t do
+    alone[p] := !LATE_CHANGE
+              | (ask_header[p] = 0 | shared_header >= ask_header[p] + (restricted[p] ? RESERVE : 0))
+              & (ask_data[p] = 0 | shared_data >= ask_data[p]);
   end;
 
   -- checks in bank order
   for p: pool_t do
     ok[p] := false;
     if present[p] then
-      lower_header := 0;
-      lower_data := 0;
+      others_header := 0;
+      others_data := 0;
       for q: pool_t do
-        if bank[q] < bank[p] & !restricted[q] then
-          lower_header := lower_header + ask_header[q];
-          lower_data := lower_data + ask_data[q];
+        if restricted[p] then
+          counted := q != p & alone[q] & (bank[q] < bank[p] | !restricted[q]);
+        else
+          counted := alone[q] & bank[q] < bank[p] & !restricted[q];
+        end;
+        if counted then
+          others_header := others_header + ask_header[q];
+          others_data := others_data + ask_data[q];
         end;
       end;
       if restricted[p] then
-        header_ok := shared_header >= all_header + RESERVE;
-        data_ok := shared_data >= all_data;
+        header_ok := shared_header >= others_header + ask_header[p] + RESERVE;
+        data_ok := shared_data >= others_data + ask_data[p];
       else
-        header_ok := ask_header[p] = 0 | shared_header >= lower_header + ask_header[p];
-        data_ok := ask_data[p] = 0 | shared_data >= lower_data + ask_data[p];
+        header_ok := ask_header[p] = 0 | shared_header >= others_header + ask_header[p];
+        data_ok := ask_data[p] = 0 | shared_data >= others_data + ask_data[p];
       end;
       ok[p] := !queue[e].shadow[p] & header_ok & data_ok;
     end;
