@@ -23,10 +23,8 @@ if {$sdc_mode eq "func"} {
     # Functional mode never shifts: scan_en is tied low outside the tester.
     set_case_analysis 0 [get_ports scan_en]
 }
-if {$sdc_mode eq "shift"} {
-    # Shift mode times only the chains and the clock gates held open.
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Shift mode leaves scan_en free, so that its paths to every scan flop's SE pin and every clock gate's SE pin are
+# timed, setup and hold, at its shift budget of half the period; the shift clock's capture paths are timed with them.
 
 # PORT DRIVE AND LOAD
 # Timing views are written with SDC_DRIVING_CELL=0, because the abstract otherwise counts the clock port's driver
@@ -89,8 +87,9 @@ set sdc_ports [get_ports scan_in]
 set_input_delay {*}$sdc_outside -max [icm_slice_budget 725] $sdc_ports
 set_input_delay {*}$sdc_outside -min $sdc_hold_min $sdc_ports
 
-# The flow gives scan_en the whole cycle. It only switches in shift, where it has 5 ns, and the clock gates' SE pins
-# need 250 ps of setup at the slow corner, which a func budget of 725 ps would leave short.
+# scan_en switches only in shift, where it is timed with 5 ns. In func the case analysis above holds it at 0, so its
+# func budget of 725 ps (the scan ports' figure) starts no timed path. The flow gives it the whole cycle, so that
+# its hold is repaired with the chains'.
 set sdc_ports [get_ports scan_en]
 set_input_delay {*}$sdc_outside -max [expr {$sdc_mode eq "flow" ? 0 : [icm_slice_budget 725]}] $sdc_ports
 set_input_delay {*}$sdc_outside -min $sdc_hold_min $sdc_ports
