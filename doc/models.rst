@@ -90,6 +90,13 @@ Findings
   it, as the intake counts it. The specification now says so.
 * In the late change, every sum counts a shadowed bank's need, and the data rule holds for a restricted header borrower
   that borrows no data. The ECO's RTL does both, and the specification now states them.
+* In the late change, a bank that the shared pools cannot cover on its own asks nothing in the other banks' sums, and a
+  restricted header borrower counts every asking bank but the restricted header borrowers above it. With the reserve as
+  first built, where each restricted borrower counted every borrowing bank and every bank counted lower asks that could
+  never be granted, two restricted requests that fit one at a time, or a response behind a lower request that the
+  balance cannot cover, were denied on every replay. This model cannot show either, because it holds one restricted
+  pool and no unrestricted request pool. The directed cases ``late_replay_restricted`` and ``late_replay_response``
+  play them at the pins (Verification plan).
 * With the reserve as first proposed, where other banks still count a restricted request's need, a restricted request
   and a response that the parser packs together are denied on every replay (``restricted_counted`` in ``make
   model-bad``, the design review's R2). A parser that sends them in separate descriptors escapes, so the fault shows
@@ -125,18 +132,18 @@ one run of ``make model`` on the build machine, under other load.
    * - ``message_late_change``
      - late change, configurations within the reserve's bounds
      - no error
-     - 1,325,656
-     - 35
+     - 1,323,496
+     - 34
    * - ``message_frozen``
      - frozen, same configurations
      - the liveness property fails
      - 1,294,638
-     - 35
+     - 36
    * - ``message_beyond_reserve``
      - late change, a response outside the bounds, restricted pool in bank 0 with dedicated sizes 0
      - the liveness property fails
-     - 461,366
-     - 21
+     - 460,758
+     - 20
    * - ``bank_errors``
      - returns and inverts
      - no error
@@ -148,7 +155,7 @@ one run of ``make model`` on the build machine, under other load.
      - 2,546,635
      - 48
 
-The whole target takes 2 minutes 54 seconds, compilation included, and ``make model-bad`` takes 1 minute 14 seconds.
+These figures are from the run on 2026-12-25, beside a layout run. ``make model-bad`` takes 1 minute 17 seconds.
 
 ``make model-bad`` copies a model into ``build/murphi`` with one change and passes only when the run reports the fault.
 
@@ -165,8 +172,12 @@ The whole target takes 2 minutes 54 seconds, compilation included, and ``make mo
      - repaid header credits never reach the shared pool
      - the shared pools' invariant fails
    * - ``restricted_counted``
-     - other banks count a restricted header borrower's need
+     - the reserve as first proposed: other banks count a restricted header borrower's need, and every bank counts
+       lower asks that the pools cannot cover on their own
      - the liveness property fails
+   * - ``restricted_lower_only``
+     - a restricted header borrower leaves the unrestricted banks above it out of its sums
+     - a shared pool lends more than it holds
    * - ``no_history2``
      - the select of the result issued four cycles earlier is dropped
      - the selects differ from the ops of the last four cycles

@@ -372,7 +372,9 @@ Port budgets
 A port budget is the delay outside the level, counted from the mean clock arrival at the level's own registers. Both
 levels are timed at the slow corner with 35 ps of setup and 8 ps of hold uncertainty and 5% derates (10% on the
 typical-only register file). Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF. In
-``shift`` every port of either level has half the 10 ns period, and ``scan_en`` is held high. In ``func`` it is held low.
+``shift`` every port of either level has half the 10 ns period. ``scan_en`` switches only in ``shift``, so it is timed
+there, setup and hold, into every SE pin. In ``func`` it is held low by case analysis, so the ``func`` figures for
+``scan_*`` below bind ``scan_in`` and ``scan_out`` only.
 
 Top
 ~~~

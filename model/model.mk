@@ -31,7 +31,12 @@ model-bad:
 	$(MODEL_RUN) restricted_counted $(MESSAGE_MODEL) --label model-bad \
 	  --replace '          counted := alone[q] & bank[q] < bank[p] & !restricted[q];' \
 	            '          counted := alone[q] & bank[q] < bank[p];' \
+	  --replace '    alone[p] := !LATE_CHANGE' '    alone[p] := true' \
 	  --expect '$(DEADLOCK)'
+	$(MODEL_RUN) restricted_lower_only $(MESSAGE_MODEL) --label model-bad \
+	  --replace '          counted := q != p & alone[q] & (bank[q] < bank[p] | !restricted[q]);' \
+	            '          counted := q != p & alone[q] & bank[q] < bank[p];' \
+	  --expect 'pool lends more than it holds'
 	$(MODEL_RUN) no_history2 $(BANK_MODEL) --label model-bad --set DEBIT_RUN=false \
 	  --replace 'history1_op.valid & history1_op.word = read_op.word;' 'false;' \
 	  --expect 'forwarding selects differ from the ops of the last four cycles'
