@@ -369,7 +369,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_FROZEN_STEPS = signoff-icm_slice signoff-icm_quadrant flat-timing flat-timing-bad fourstate fourstate-bad \
   signoff-scan scan-shift-bad signoff-checks checks-bad handoff-views
-SIGNOFF_ECO_STEPS = signoff-icm_quadrant_eco flat-timing-eco handoff-eco-views
+SIGNOFF_ECO_STEPS = signoff-icm_quadrant_eco flat-timing-eco fourstate-eco scan-shift-eco checks-eco handoff-eco-views
 .PHONY: signoff signoff-partition signoff-build-top signoff-build-eco signoff-frozen signoff-eco
 .PHONY: signoff-icm_slice signoff-icm_quadrant signoff-icm_slice_eco signoff-icm_quadrant_eco signoff-scan signoff-checks
 

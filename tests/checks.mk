@@ -54,6 +54,31 @@ scan-shift-bad:
 	test `grep -c "flops out of place: FAIL" $(SCAN_BAD)/icm_quadrant.log` -eq 2
 	grep "FAIL" $(SCAN_BAD)/icm_quadrant.log
 
+# LATE CHANGE
+# The same checks on the design that is delivered: the four-state bench on the patched RTL, the scan shift through
+# the late change's routed partition and the top that holds it, and the SLVT share and channels of those databases.
+ECO_CHECK_RTL = build/eco/src/rtl
+.PHONY: fourstate-eco scan-shift-eco checks-eco
+
+fourstate-eco:
+	test -d $(ECO_CHECK_RTL) || $(MAKE) --no-print-directory eco-sources
+	for level in $(CHECK_LEVELS); do \
+	  $(PYTHON) tests/fourstate/run_fourstate.py $$level --rtl $(ECO_CHECK_RTL) --work $(CHECKS_DIR)/fourstate_eco \
+	    --out $(CHECKS_DIR)/fourstate_eco_$$level.txt || exit 1; \
+	done
+
+scan-shift-eco:
+	$(PYTHON) tests/scan/scan_shift.py icm_slice --build build/icm_slice_eco --stage final \
+	  --chains build/icm_slice/scan_chains.txt
+	$(PYTHON) tests/scan/scan_shift.py icm_quadrant --build build/icm_quadrant_eco --stage final \
+	  --chains build/icm_quadrant/scan_chains.txt
+
+checks-eco:
+	$(CHECK_OPENROAD) tests/checks/slvt_share.py --slice build/icm_slice_eco/final.odb \
+	  --top build/icm_quadrant_eco/final.odb --out $(CHECKS_DIR)/slvt_share_eco.txt
+	$(CHECK_OPENROAD) tests/checks/channels.py --top build/icm_quadrant_eco/final.odb \
+	  --out $(CHECKS_DIR)/channels_eco.txt
+
 # FLOORPLAN AND THRESHOLD TARGETS
 checks: checks-slvt checks-utilization checks-channels
 

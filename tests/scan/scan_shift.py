@@ -65,23 +65,26 @@ def main():
     parser.add_argument("--stage", default="6_dpl", help="database of the level to write the netlist from")
     parser.add_argument("--netlist", help="a netlist to simulate in place of the one written from the database")
     parser.add_argument("--stubs", help="port stubs of hardened blocks for --netlist")
+    parser.add_argument("--build", default=None, help="build folder of the database (default build/LEVEL)")
+    parser.add_argument("--chains", default=None, help="chain list (default scan_chains.txt in the build folder)")
     parser.add_argument("--work", default=None)
     parser.add_argument("--out", default=None)
     args = parser.parse_args()
     level = args.level
-    build = os.path.join("build", level)
-    written = os.path.join("build/checks/scan", level)
+    build = args.build or os.path.join("build", level)
+    name = os.path.basename(os.path.normpath(build))
+    written = os.path.join("build/checks/scan", name)
     work = args.work or written
     os.makedirs(work, exist_ok=True)
     start = time.time()
 
     # A stale verdict must never outlive a run that stops early.
-    out = args.out or os.path.join("build/checks", f"scan_shift_{level}.txt")
+    out = args.out or os.path.join("build/checks", f"scan_shift_{name}.txt")
     if os.path.exists(out):
         os.remove(out)
     RESULT["out"] = out
 
-    chains = read_chains(level, os.path.join(build, "scan_chains.txt"))
+    chains = read_chains(level, args.chains or os.path.join(build, "scan_chains.txt"))
 
     # NETLIST
     stubs = args.stubs or os.path.join(written, "block_stubs.v")
@@ -250,7 +253,7 @@ def main():
             report.append(f"  position {k} {chain['flops'][k]} does not hold its bit")
 
     elapsed = f"{time.time() - start:.0f} s (compile {compiled - prepared:.0f} s, shift {simulated - compiled:.0f} s)"
-    verdict = f"scan shift {level} {os.path.basename(netlist)}: {'PASS' if failures == 0 else 'FAIL'} " \
+    verdict = f"scan shift {level} {os.path.relpath(netlist)}: {'PASS' if failures == 0 else 'FAIL'} " \
               f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops, {cycles} cycles, {elapsed}"
     report.append(verdict)
     os.makedirs(os.path.dirname(out), exist_ok=True)
