@@ -91,12 +91,11 @@ Findings
 * In the late change, every sum counts a shadowed bank's need, and the data rule holds for a restricted header borrower
   that borrows no data. The ECO's RTL does both, and the specification now states them.
 * In the late change, a bank that the shared pools cannot cover on its own asks nothing in the other banks' sums, and a
-  restricted header borrower counts every asking bank but the restricted header borrowers above it. With the reserve as
-  first built, where each restricted borrower counted every borrowing bank and every bank counted lower asks that could
-  never be granted, two restricted requests that fit one at a time, or a response behind a lower request that the
-  balance cannot cover, were denied on every replay. This model cannot show either, because it holds one restricted
-  pool and no unrestricted request pool. The directed cases ``late_replay_restricted`` and ``late_replay_response``
-  play them at the pins (Verification plan).
+  restricted header borrower counts every asking bank but the restricted header borrowers above it. Without these
+  two rules, two restricted requests that fit one at a time, or a response behind a lower request that the balance
+  cannot cover, are denied on every replay. This model cannot show either, because it holds one restricted pool and no
+  unrestricted request pool. The directed cases ``late_replay_restricted`` and ``late_replay_response`` play them at
+  the pins (Verification plan).
 * With the reserve as first proposed, where other banks still count a restricted request's need, a restricted request
   and a response that the parser packs together are denied on every replay (``restricted_counted`` in ``make
   model-bad``, the design review's R2). A parser that sends them in separate descriptors escapes, so the fault shows
