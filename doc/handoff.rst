@@ -15,6 +15,10 @@ extracted SPEF, the partition's abstract and its timing views at SS, TT and FF, 
 ``build/handoff/``, the design with the late change in ``build/handoff/eco/``. Nothing in these folders is
 committed: they are rebuilt from the checkout.
 
+Main has changed since release 1.0.1 (release notes, Unreleased). The late change's patch is mended and the
+``shift`` mode now times ``scan_en``, and neither change has been laid out or signed off. The figures in this note are
+release 1.0.1's, so the late change's figures hold for the released patch only.
+
 The block's interfaces, registers and timing budgets are in the specification (Interface specification), the
 floorplan, pipeline and budgets in the plan (Implementation plan).
 

@@ -1,6 +1,21 @@
 Release notes
 =============
 
+Unreleased
+----------
+
+Main after release 1.0.1. None of it has been laid out or signed off yet.
+
+* The late change's rule is mended (the specification's late-change section). A bank that the shared pools cannot
+  cover on its own asks nothing in the other banks' sums, and a restricted header borrower counts every asking bank
+  except the restricted header borrowers above it. Release 1.0.1's patch denied, on every replay, two restricted
+  requests that fit one at a time, and a response within the reserve's bounds behind a lower request that the
+  balance could not cover. The new cases ``late_replay_restricted`` and ``late_replay_response`` show both.
+* ``shift`` leaves ``scan_en`` free, so that sign-off, flat timing and the hand-off SDCs time its paths. Release
+  1.0.1 held it by case analysis in both modes and timed no path from it.
+* ``make signoff`` also runs the four-state bench on the patched RTL, and the scan shift, SLVT share and channel
+  checks on the late change's databases.
+
 Release 1.0.1
 -------------
 
@@ -80,9 +95,9 @@ from the top's at SS.
 Changes since the frozen design
 -------------------------------
 
-* The late change (the specification's late-change section): a restricted header borrow keeps the shared header
-  balance, less every borrowing bank's header need, at two or more, and needs every borrowing bank's data need to fit
-  the shared data balance. It is an RTL patch (``eco/rtl.patch``) applied to a copy, synthesized and put into the
+* The late change (the specification's late-change section), in release 1.0.1's form: a restricted header borrow
+  keeps the shared header balance, less every borrowing bank's header need, at two or more, and needs every borrowing
+  bank's data need to fit the shared data balance. It is an RTL patch (``eco/rtl.patch``) applied to a copy, synthesized and put into the
   routed partition by ``make eco-route``: 5,810 cells added, 3,452 removed, 424 resized, 53 moved, outline and pins
   unchanged, the frozen clock tree kept, and the signal wires kept inside the frozen partition's wire box so that the
   frozen top's wires stand against the ECO abstract. The top keeps its placement and wires.

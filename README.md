@@ -13,10 +13,30 @@ block.
 
 ![Routed ECO partition, run eco_slice_10](runs/icm_slice_eco_routed.png)
 
-The design is **signed off**. Release 1.0.1 is commit 5979075: one `make signoff` from a clean checkout (run
+Release 1.0.1 is **signed off**; main has changed since (below). Release 1.0.1 is commit 5979075: one `make signoff` from a clean checkout (run
 release_3) rebuilt both levels of the frozen design and the late change, and the machine's `signoff` command, with the
 release bars, says SIGNOFF PASS for all four configurations. `signoff/pending` is empty. Flat timing passes for both
 designs in `func` and `shift` at SS and FF, and the project's own checks and their bad inputs pass.
+
+## Since release 1.0.1
+
+Main holds three changes made after the release. None of them has been laid out and signed off yet, so every
+sign-off figure below is release 1.0.1's: the frozen design with the released constraints, and the late change with
+the released patch.
+
+* The late change's rule (the specification's late-change section) is mended in `eco/rtl.patch`. A bank that the
+  shared pools cannot cover on its own asks nothing in the other banks' sums, and each restricted header borrower
+  counts every asking bank except the restricted header borrowers above it. With the released patch two restricted
+  requests that fit one at a time, or a response behind a lower request that the balance cannot cover, were denied
+  on every replay. The cases `late_replay_restricted` and `late_replay_response` fail on the released patch and pass
+  on the new one, and `make eco-bench`, `make model` and `make model-bad` pass (run eco_slice_11). The new patch
+  takes time from the check loop, so the late change has to be laid out and closed again with `make eco-route`,
+  which has not been done.
+* `shift` leaves `scan_en` free, so that its paths into every SE pin are timed (Constraints). The release's sign-off
+  held it at 1 in `shift` and at 0 in `func`, which timed no path from it.
+* `make signoff` also runs the four-state bench on the patched RTL, and the scan shift, SLVT share and channel checks
+  on the late change's databases. The four-state bench passes on the new patched RTL at both levels (`make
+  fourstate-eco`, run eco_slice_11). The other three need the late change's new databases.
 
 ## Release 1.0.1
 
@@ -45,7 +65,8 @@ Figures at SS (0.63 V, 100 C) with 5% OCV unless stated. Every figure is from re
 5979075) or from the project's own scripts run on that run's databases: the full `signoff run` of each configuration,
 the flow's final reports, `make flat-timing` and `make flat-timing-eco`, the own checks inside `make signoff`, and
 `make check-loop`, run on the release's partition databases after it. The earlier runs that first made each figure
-are in `runs/`.
+are in `runs/`. A row is for the frozen design unless it names the late change, and a late-change row is for the
+released patch.
 
 | target | requirement | measured | source in release_3 |
 |---|---|---|---|
@@ -62,8 +83,9 @@ are in `runs/`.
 | mutants | 85% of 30, 70% of 20 in control | partition 26 and 18, top 30 and 18; ECO partition 27 and 19, ECO top 30 and 18 | the four sign-off runs |
 | partition utilization | 54% starting | 54.00% at floorplan, 57.0% routed (10_final) | own utilization check in `make signoff`; the partition's final report |
 | channels between partitions | at most 10 um | 9.72 um (routed top) | own channel check in `make signoff` |
-| SLVT share | at most 35% of cells | 8.2% partition, 9.3% top own, 8.4% in all (routed) | own SLVT check in `make signoff` |
-| scan shift | every chain shifts in order | pass: 4 chains of 6,414 flops in the partition and 4 of 3,412 in the top, routed netlists | `make scan-shift SCAN_STAGE=final` in `make signoff` |
+| SLVT share | at most 35% of cells | frozen design: 8.2% partition, 9.3% top own, 8.4% in all (routed); late change: not measured | own SLVT check in `make signoff` |
+| scan shift | every chain shifts in order | frozen design: pass, 4 chains of 6,414 flops in the partition and 4 of 3,412 in the top, routed netlists; late change: not run | `make scan-shift SCAN_STAGE=final` in `make signoff` |
+| four-state simulation | no control output unknown after reset | frozen RTL: pass at both levels; late change's RTL: pass at both levels with the new patch (run eco_slice_11) | `make fourstate` in `make signoff`; `make fourstate-eco` |
 | routing | no DRC marker, no overflow | no global-route overflow at either level (28.5% and 14.9% of resources used); 0 router violations; sign-off routing passes at both | the flow's global and detailed route logs; sign-off routing |
 | DRC | clean | pass at both levels, on 36 of the partition's 165 windows of 10 um and 171 of the top's 851 (the command's sample) | `icm_slice` and `icm_quadrant` sign-off |
 | LVS, equivalence, crossings, gate-level simulation | clean | pass at both levels | `icm_slice` and `icm_quadrant` sign-off |
