@@ -45,13 +45,13 @@ icm_slice,cell_area_um2,6173.81
 icm_slice,core_area_um2,14264.5
 icm_slice,die_area_um2,15104.3
 icm_slice,excepted_endpoints,0
-icm_slice,exceptions,2
+icm_slice,exceptions,1
 icm_slice,hold_slack_ns,0.011575
 icm_slice,period_ns,1.25
 icm_slice,power_mw,50.0646
 icm_slice,setup_slack_ns,0.00539
 icm_slice,synth_cells,40036
-icm_slice,timed_endpoints,27228
+icm_slice,timed_endpoints,33658
 icm_slice,wire_length_um,287222
 icm_slice_eco,bench_cycles,20626
 icm_slice_eco,bench_flit_interval_cycles,2
