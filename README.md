@@ -20,9 +20,9 @@ designs in `func` and `shift` at SS and FF, and the project's own checks and the
 
 ## Since release 1.0.1
 
-Main holds three changes made after the release. None of them has been laid out and signed off yet, so every
-sign-off figure below is release 1.0.1's: the frozen design with the released constraints, and the late change with
-the released patch.
+Main holds three changes made after the release. Only the frozen partition has been signed off with them, so every
+other sign-off figure below is release 1.0.1's: the frozen design with the released constraints, and the late change
+with the released patch.
 
 * The late change's rule (the specification's late-change section) is mended in `eco/rtl.patch`. A bank that the
   shared pools cannot cover on its own asks nothing in the other banks' sums, and each restricted header borrower
@@ -33,7 +33,10 @@ the released patch.
   takes time from the check loop, so the late change has to be laid out and closed again with `make eco-route`,
   which has not been done.
 * `shift` leaves `scan_en` free, so that its paths into every SE pin are timed (Constraints). The release's sign-off
-  held it at 1 in `shift` and at 0 in `func`, which timed no path from it.
+  held it at 1 in `shift` and at 0 in `func`, which timed no path from it. The frozen partition, rebuilt with it,
+  says SIGNOFF PASS with the release bars (run eco_slice_11): sign-off now times 6,430 more endpoints, the SE pins of
+  its 6,414 scan flops and 16 clock gates, with `shift` setup +4,030.3 ps at SS and hold +11.6 ps at FF, and every
+  other figure as in release_3. The top, flat timing and the hand-off SDCs have not been run with it yet.
 * `make signoff` also runs the four-state bench on the patched RTL, and the scan shift, SLVT share and channel checks
   on the late change's databases. The four-state bench passes on the new patched RTL at both levels (`make
   fourstate-eco`, run eco_slice_11). The other three need the late change's new databases.
