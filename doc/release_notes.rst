@@ -4,7 +4,8 @@ Release notes
 Unreleased
 ----------
 
-Main after release 1.0.1. None of it has been laid out or signed off yet.
+Main after release 1.0.1. Of it only the frozen partition has been laid out again and signed off (run eco_slice_11,
+SIGNOFF PASS with the release bars under the new ``shift`` mode).
 
 * The late change's rule is mended (the specification's late-change section). A bank that the shared pools cannot
   cover on its own asks nothing in the other banks' sums, and a restricted header borrower counts every asking bank
