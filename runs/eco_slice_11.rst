@@ -136,6 +136,13 @@ since the stage stamps hold the thread count; it was stopped after global placem
 at 8, which gave the earlier resize database byte for byte (``6_1_resize.odb`` ad414815475d358f), so every later
 stage stood. The views and the top were made from there.
 
+The late change's patch and route stages started on the rebuilt partition (``make eco-route``, 8 threads). The patch
+moved 980 ends to new logic, added 5,541 cells and removed 4,289 dead gates, and ABC proved all 14,154 ends of the
+patched database equal to the patched synthesis. Before the route, with placement estimates, the patched database
+read -401.2 ps of SS setup, and the route stage's sizing took it to +1.3 ps with 396 new or resized cells; the
+released patch read -461.6 ps and +6.1 ps with 279 cells at the same point (run eco_slice_3), and went on to close at
++16.6 ps. So the mended patch starts the closing stages about 5 ps behind the released one.
+
 Not done in this run, and why: the late change's ECO (``make eco-route``) and with it the late change's sign-off
 runs, flat timing and own checks on its databases. At the partition's pace the ECO alone would have taken about five
 hours, more than the session had left.
