@@ -16,8 +16,8 @@ extracted SPEF, the partition's abstract and its timing views at SS, TT and FF, 
 committed: they are rebuilt from the checkout.
 
 Main has changed since release 1.0.1 (release notes, Unreleased). The late change's patch is mended and the
-``shift`` mode now times ``scan_en``. Of the new build only the frozen partition has been signed off (run
-eco_slice_11, the same figures as release 1.0.1's with 6,430 more endpoints timed). The other figures in this note are
+``shift`` mode now times ``scan_en``. The frozen design has been built and signed off again with the new
+constraints (run eco_slice_11), with release 1.0.1's figures and the ``scan_en`` paths timed in ``shift``. The other figures in this note are
 release 1.0.1's, so the late change's figures hold for the released patch only.
 
 The block's interfaces, registers and timing budgets are in the specification (Interface specification), the

@@ -4,8 +4,9 @@ Release notes
 Unreleased
 ----------
 
-Main after release 1.0.1. Of it only the frozen partition has been laid out again and signed off (run eco_slice_11,
-SIGNOFF PASS with the release bars under the new ``shift`` mode).
+Main after release 1.0.1. The frozen design has been laid out again and signed off with it (run eco_slice_11:
+``icm_slice`` and ``icm_quadrant`` SIGNOFF PASS with the release bars under the new ``shift`` mode); the late change
+has not.
 
 * The late change's rule is mended (the specification's late-change section). A bank that the shared pools cannot
   cover on its own asks nothing in the other banks' sums, and a restricted header borrower counts every asking bank

@@ -116,7 +116,17 @@ The record moved in two figures only: ``exceptions`` from 2 to 1 (the case analy
 clock gates, which no mode timed before. In ``shift`` the worst setup slack is +4,030.3 ps at SS, on the path from
 ``scan_en`` to port 0 bank 0's clock gate, and the worst hold slack +11.6 ps at FF, the same path as in ``func``,
 since the shift clock now also times the capture paths. Every other figure is release_3's (``func`` setup +5.4 ps at
-SS, hold +11.6 ps at FF, 50.06 mW, 0.537% drop). The paths from ``scan_en`` alone, on the partition's final database
+SS, hold +11.6 ps at FF, 50.06 mW, 0.537% drop). The top, rebuilt to release_3's digests (``final.odb`` 0f012dfb2c750d8a, ``final.v`` cd0b089084b09612, final
+report SS setup +33.7 ps, FF hold +7.9 ps), went the same way: the timing record moved ``exceptions`` from 2 to 1 and
+``timed_endpoints`` from 15,708 to 19,124 (3,416 more), and the release run (``make signoff-icm_quadrant``, after the
+partition's, so ``levels`` read its PASS) says::
+
+    SIGNOFF PASS icm_quadrant: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``shift`` setup +3,879.8 ps at SS and hold +7.9 ps at FF, and the other figures as in release_3 (``func``
+setup +33.7 ps, 207.6 mW, 1.140% drop). Its DRC took 3,852 s of the run.
+
+The paths from ``scan_en`` alone, on the partition's final database
 and SPEF with one corner loaded a session, give setup +4,030.3 ps at SS and hold +40.5 ps at FF (worst SE pin
 ``g_port[0].u_port.g_bank[3].u_bank.u_shadow.sequence_number[15][1]``), over 6,430 SE pins.
 
@@ -142,6 +152,15 @@ patched database equal to the patched synthesis. Before the route, with placemen
 read -401.2 ps of SS setup, and the route stage's sizing took it to +1.3 ps with 396 new or resized cells; the
 released patch read -461.6 ps and +6.1 ps with 279 cells at the same point (run eco_slice_3), and went on to close at
 +16.6 ps. So the mended patch starts the closing stages about 5 ps behind the released one.
+
+The route stage then routed every signal net clean (0 violations after its last iteration) and, extracted, read::
+
+    stage: eco_routed     slow  setup WNS   -197.2 ps  TNS   -55457.4 ps  hold WNS    -47.2 ps
+    stage: eco_routed     fast  setup WNS    185.4 ps  TNS        0.0 ps  hold WNS    -55.2 ps
+
+against -186.9 ps (TNS -48,870.2 ps) and -51.9 ps of FF hold for the released patch at the same stage (run
+eco_slice_4), which the repair, trim and swap stages took to +16.6 ps. The repair stage started on it with a setup
+margin of 5.0 ps and had not ended when the session did.
 
 Not done in this run, and why: the late change's ECO (``make eco-route``) and with it the late change's sign-off
 runs, flat timing and own checks on its databases. At the partition's pace the ECO alone would have taken about five

@@ -9,13 +9,13 @@ icm_quadrant,cell_area_um2,3583.78
 icm_quadrant,core_area_um2,81166
 icm_quadrant,die_area_um2,83628.3
 icm_quadrant,excepted_endpoints,0
-icm_quadrant,exceptions,2
+icm_quadrant,exceptions,1
 icm_quadrant,hold_slack_ns,0.007927
 icm_quadrant,period_ns,1.25
 icm_quadrant,power_mw,207.583
 icm_quadrant,setup_slack_ns,0.033736
 icm_quadrant,synth_cells,24373
-icm_quadrant,timed_endpoints,15708
+icm_quadrant,timed_endpoints,19124
 icm_quadrant,wire_length_um,240795
 icm_quadrant_eco,bench_cycles,20626
 icm_quadrant_eco,bench_flit_interval_cycles,2

@@ -20,9 +20,9 @@ designs in `func` and `shift` at SS and FF, and the project's own checks and the
 
 ## Since release 1.0.1
 
-Main holds three changes made after the release. Only the frozen partition has been signed off with them, so every
-other sign-off figure below is release 1.0.1's: the frozen design with the released constraints, and the late change
-with the released patch.
+Main holds three changes made after the release. The frozen design has been signed off again with them, and its
+figures are unchanged but for the new `shift` paths. The late change has not been laid out again, so its figures below
+are release 1.0.1's, for the released patch.
 
 * The late change's rule (the specification's late-change section) is mended in `eco/rtl.patch`. A bank that the
   shared pools cannot cover on its own asks nothing in the other banks' sums, and each restricted header borrower
@@ -33,10 +33,11 @@ with the released patch.
   takes time from the check loop, so the late change has to be laid out and closed again with `make eco-route`,
   which has not been done.
 * `shift` leaves `scan_en` free, so that its paths into every SE pin are timed (Constraints). The release's sign-off
-  held it at 1 in `shift` and at 0 in `func`, which timed no path from it. The frozen partition, rebuilt with it,
-  says SIGNOFF PASS with the release bars (run eco_slice_11): sign-off now times 6,430 more endpoints, the SE pins of
-  its 6,414 scan flops and 16 clock gates, with `shift` setup +4,030.3 ps at SS and hold +11.6 ps at FF, and every
-  other figure as in release_3. The top, flat timing and the hand-off SDCs have not been run with it yet.
+  held it at 1 in `shift` and at 0 in `func`, which timed no path from it. Both frozen levels, rebuilt with it to
+  release_3's digests, say SIGNOFF PASS with the release bars (run eco_slice_11). Sign-off now times 6,430 more
+  endpoints in the partition, the SE pins of its 6,414 scan flops and 16 clock gates, and 3,416 more in the top, with
+  `shift` setup +4,030.3 ps (partition) and +3,879.8 ps (top) at SS and hold +11.6 and +7.9 ps at FF. Every other
+  figure is release_3's.
 * `make signoff` also runs the four-state bench on the patched RTL, and the scan shift, SLVT share and channel checks
   on the late change's databases. The four-state bench passes on the new patched RTL at both levels (`make
   fourstate-eco`, run eco_slice_11). The other three need the late change's new databases.
