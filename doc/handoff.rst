@@ -17,8 +17,8 @@ committed: they are rebuilt from the checkout.
 
 Main has changed since release 1.0.1 (release notes, Unreleased). The late change's patch is mended and the
 ``shift`` mode now times ``scan_en``. The frozen design has been built and signed off again with the new
-constraints (run eco_slice_11), with release 1.0.1's figures and the ``scan_en`` paths timed in ``shift``. The other figures in this note are
-release 1.0.1's, so the late change's figures hold for the released patch only.
+constraints (run eco_slice_11). Its figures are release 1.0.1's, with the ``scan_en`` paths now timed in ``shift``.
+The late change has not been laid out again, so its figures in this note hold for the released patch only.
 
 The block's interfaces, registers and timing budgets are in the specification (Interface specification), the
 floorplan, pipeline and budgets in the plan (Implementation plan).
