@@ -126,6 +126,18 @@ partition's, so ``levels`` read its PASS) says::
 with ``shift`` setup +3,879.8 ps at SS and hold +7.9 ps at FF, and the other figures as in release_3 (``func``
 setup +33.7 ps, 207.6 mW, 1.140% drop). Its DRC took 3,852 s of the run.
 
+Flat timing of the frozen design on these sign-off runs' netlists and parasitics (``make flat-timing``)::
+
+    # mode corner setup_wns setup_tns hold_wns hold_tns ... verdict
+    func SS 10.6 0.0 27.1 0.0 ... PASS
+    func FF 244.2 0.0 8.1 0.0 ... PASS
+    shift SS 3802.3 0.0 27.1 0.0 ... PASS
+    shift FF 4231.6 0.0 8.1 0.0 ... PASS
+    FLAT TIMING PASS
+
+``func`` is release_3's. ``shift`` setup fell from +4,390.7 to +3,802.3 ps at SS, because the flat ``scan_en`` path
+from the top's port through the partition's tree to its clock gates is now timed; its hold is unchanged.
+
 The paths from ``scan_en`` alone, on the partition's final database
 and SPEF with one corner loaded a session, give setup +4,030.3 ps at SS and hold +40.5 ps at FF (worst SE pin
 ``g_port[0].u_port.g_bank[3].u_bank.u_shadow.sequence_number[15][1]``), over 6,430 SE pins.

@@ -36,8 +36,8 @@ are release 1.0.1's, for the released patch.
   held it at 1 in `shift` and at 0 in `func`, which timed no path from it. Both frozen levels, rebuilt with it to
   release_3's digests, say SIGNOFF PASS with the release bars (run eco_slice_11). Sign-off now times 6,430 more
   endpoints in the partition, the SE pins of its 6,414 scan flops and 16 clock gates, and 3,416 more in the top, with
-  `shift` setup +4,030.3 ps (partition) and +3,879.8 ps (top) at SS and hold +11.6 and +7.9 ps at FF. Every other
-  figure is release_3's.
+  `shift` setup +4,030.3 ps (partition) and +3,879.8 ps (top) at SS and hold +11.6 and +7.9 ps at FF. Flat timing
+  passes, with `shift` setup +3,802.3 ps at SS across both levels. Every other figure is release_3's.
 * `make signoff` also runs the four-state bench on the patched RTL, and the scan shift, SLVT share and channel checks
   on the late change's databases. The four-state bench passes on the new patched RTL at both levels (`make
   fourstate-eco`, run eco_slice_11). The other three need the late change's new databases.
