@@ -138,6 +138,13 @@ Flat timing of the frozen design on these sign-off runs' netlists and parasitics
 ``func`` is release_3's. ``shift`` setup fell from +4,390.7 to +3,802.3 ps at SS, because the flat ``scan_en`` path
 from the top's port through the partition's tree to its clock gates is now timed; its hold is unchanged.
 
+The frozen chain's other steps passed on the rebuilt databases: both hand-off folders' SDCs were written and read
+back without a warning, and the ``shift`` SDCs hold no case analysis, so they give ``scan_en`` its 5 ns (the top's
+``set_input_delay 5000.0000 ... -max ... [get_ports {scan_en}]``); the scan shift through the routed netlists (4
+chains of 6,414 flops in the partition, 4 of 3,412 in the top, PASS); SLVT share 8.2%, 9.3% and 8.4%; starting
+utilization 54.00%; channels 9.720 um. The committed layout pictures came out byte for byte, so none is committed
+again.
+
 The paths from ``scan_en`` alone, on the partition's final database
 and SPEF with one corner loaded a session, give setup +4,030.3 ps at SS and hold +40.5 ps at FF (worst SE pin
 ``g_port[0].u_port.g_bank[3].u_bank.u_shadow.sequence_number[15][1]``), over 6,430 SE pins.
