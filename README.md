@@ -31,8 +31,9 @@ are release 1.0.1's, for the released patch.
   on every replay. The cases `late_replay_restricted` and `late_replay_response` fail on the released patch and pass
   on the new one, and `make eco-bench`, `make model` and `make model-bad` pass (run eco_slice_11). The new patch
   takes time from the check loop, so the late change has to be laid out and closed again with `make eco-route`,
-  which has not been done.
-* `shift` leaves `scan_en` free, so that its paths into every SE pin are timed (Constraints). The release's sign-off
+  which has not been done. Its route stage, run on the rebuilt partition, read -197.2 ps of SS setup extracted,
+  against -186.9 ps for the released patch at that stage, which the later stages closed.
+* `shift` leaves `scan_en` free, so that its paths into every SE pin are timed (section SCAN ENABLE of both SDCs). The release's sign-off
   held it at 1 in `shift` and at 0 in `func`, which timed no path from it. Both frozen levels, rebuilt with it to
   release_3's digests, say SIGNOFF PASS with the release bars (run eco_slice_11). Sign-off now times 6,430 more
   endpoints in the partition, the SE pins of its 6,414 scan flops and 16 clock gates, and 3,416 more in the top, with
