@@ -13,6 +13,11 @@ ECO_THREADS = 8
 # guides instead, as the frozen partition's repair stage does (REPAIR_REROUTE).
 ECO_REROUTE ?= all
 
+# Rounds of the repair stage at most: repair, legalization and a fresh global route each (eco/scripts/repair.tcl
+# gives the reason for two).
+ECO_REPAIR_ROUNDS = 2
+export ECO_REPAIR_ROUNDS
+
 # Setup margin of the sizing step on the extracted repair (eco/scripts/trim.tcl), and the slew limit in ps that
 # stands below the library's 320 ps in that step alone. The full reroute after the trim cost 7.5 ps of setup and
 # raised 31 pins to 341 ps in run eco_slice_4 (5 ps margin, no slew step), so both leave room for it.
@@ -85,8 +90,9 @@ eco-route: eco-patch
 	@$(ECO_STAGE) --name eco_repair --outputs eco_repair.odb \
 	  --inputs eco/scripts/repair.tcl eco/scripts/detail_route.tcl flow/scripts/report_corners.tcl $(ECO_SDC) \
 	    $(ECO_BUILD)/eco_route.odb $(ECO_BUILD)/eco_route.spef \
-	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) \
-	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/repair.tcl
+	  --vars $(ECO_KIT_VARS) $(ECO_ROUTE_VARS) ECO_REPAIR_ROUNDS \
+	  -- $(ECO_ENV) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
+	    $(ECO_OPENROAD) eco/scripts/repair.tcl
 	@$(ECO_STAGE) --name eco_repair_rcx --outputs eco_repair.spef \
 	  --inputs eco/scripts/extract_repair.tcl $(ECO_BUILD)/eco_repair.odb --vars RCX_RULES \
 	  -- $(ECO_ENV) $(ECO_OPENROAD) eco/scripts/extract_repair.tcl

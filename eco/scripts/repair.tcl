@@ -67,35 +67,61 @@ set setup_margin [expr {$::env(REPAIR_SETUP_MARGIN) + $gap}]
 puts [format "eco_repair: SS setup %.1f ps extracted, %.1f ps on global routes, setup margin %.1f ps" \
   $slow_extracted $slow_grt $setup_margin]
 
-# SLEW, CAPACITANCE, SETUP AND HOLD REPAIR
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+# SLEW, CAPACITANCE, SETUP AND HOLD REPAIR, AND LEGALIZATION
+# Each round repairs slew, capacitance, setup and hold on the global routes'
+# parasitics, legalizes the new and resized cells with every other cell
+# locked, and routes every net globally afresh, so that the next round and the
+# detailed route read the same routes. An incremental global route after the
+# legalization gave the repaired nets detours instead: the patch's write-data
+# net _21044_ went from 13.9 to 28 fF of wire, and SS setup from +5.0 ps after
+# the repair to -144.6 ps (run eco_slice_12). Each fresh route still reshapes
+# some repaired paths; in that run SS setup read -57.0, -37.8 and -126.4 ps
+# after one, two and three rounds, and giving the worst 10% or 30% of nets
+# precedence in the router's congestion passes (-critical_nets_percentage)
+# did no better (-57.0 and -62.0 ps after one round, -61.5 ps after two at
+# 30%). So the stage stops after ECO_REPAIR_ROUNDS, or sooner once SS setup is
+# met, and the trim stage sizes on the extraction of what it routes.
+proc lock_unchanged {block masters} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
 
-# LEGALIZATION OF NEW AND RESIZED CELLS
-# Cells that the repair left alone are locked while the placer runs, and the
-# global routes follow the moves incrementally. Every net is then routed in
-# detail from these global routes.
+for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+  set locked [lock_unchanged $block $masters]
+  set_placement_padding -global -left $::env(PAD_DETAIL) -right $::env(PAD_DETAIL)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/reports/eco_repair_congestion.rpt
+  estimate_parasitics -global_routing
+  report_corners eco_repaired_$round
+  set slow_round [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  puts [format "eco_repair: round %d, SS setup %.1f ps on fresh global routes" $round $slow_round]
+  if {$slow_round >= 0.0} {
+    break
+  }
+}
+
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-global_route -start_incremental
-set_placement_padding -global -left $::env(PAD_DETAIL) -right $::env(PAD_DETAIL)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/eco_repair_congestion.rpt
-estimate_parasitics -global_routing
 puts "repair: [llength $changed] new or resized cells, every signal net routed again"
 report_corners eco_repaired
 global_connect

@@ -32,7 +32,10 @@ are release 1.0.1's, for the released patch.
   on the new one, and `make eco-bench`, `make model` and `make model-bad` pass (run eco_slice_11). The new patch
   takes time from the check loop, so the late change has to be laid out and closed again with `make eco-route`,
   which has not been done. Its route stage, run on the rebuilt partition, read -197.2 ps of SS setup extracted,
-  against -186.9 ps for the released patch at that stage, which the later stages closed.
+  against -186.9 ps for the released patch at that stage, which the later stages closed. The repair stage now
+  routes every net globally afresh after each of its two rounds, since the incremental global route it ended with
+  gave the repaired nets detours (-144.6 ps at SS after a repair to +5.0 ps); its rounds read -57.0 and -37.8 ps
+  (run eco_slice_12), and its detailed route, the trim and the later stages have not been run.
 * `shift` leaves `scan_en` free, so that its paths into every SE pin are timed (section SCAN ENABLE of both SDCs). The release's sign-off
   held it at 1 in `shift` and at 0 in `func`, which timed no path from it. Both frozen levels, rebuilt with it to
   release_3's digests, say SIGNOFF PASS with the release bars (run eco_slice_11). Sign-off now times 6,430 more
