@@ -54,4 +54,4 @@ signoff_17,icm_quadrant_eco,same chain: frozen top re-timed with eco_slice_10's 
 release_2,both,clean-checkout make signoff at 7286e1e (2 h 49 min; every database and view rebuilt and equal to the signed-off builds); sign-off steps refused --release with --record and were run again with --release on the same builds: all four FAIL only on the pending die-area goals and levels; flat timing of both designs and own checks pass,+5.4 / +33.7 / +16.6 / +33.7,0,+11.6 / +7.9 / +10.1 / +7.9,0,0 (deck),8128 / 8347,7286e1e
 release_3,both,clean-checkout make signoff at 5979075 (4 h 45 min; every database and view rebuilt from synthesis and equal to release 1.0's by the recorded digests); SIGNOFF PASS for icm_slice icm_quadrant icm_slice_eco and icm_quadrant_eco with the release bars; flat timing of both designs and own checks pass,+5.4 / +33.7 / +16.6 / +33.7,0,+11.6 / +7.9 / +10.1 / +7.9,0,0 (deck),8128 / 8347,5979075
 eco_slice_11,both,frozen design rebuilt to release_3 digests with scan_en free in shift; SIGNOFF PASS icm_slice and icm_quadrant with the release bars (6430 and 3416 more endpoints timed); flat timing PASS (shift SS +3802.3); mended late change patched and routed (eco_routed SS -197.2 ps extracted) and its repair unfinished,+5.4 / +33.7,0,+11.6 / +7.9,0,0 (deck),8128 / 8347,f13764e
-eco_slice_12,icm_slice_eco,repair stage on fresh global routes in two rounds (incremental global route after legalization had given -144.6 ps); detailed route running at the end of the run,-37.8 (global routes),-469.7,+22.9 SS / -6.5 FF (global routes),0 (global route),not routed,8334,3571fbe
+eco_slice_12,icm_slice_eco,repair stage on fresh global routes in two rounds (incremental global route after legalization had given -144.6 ps); detailed route running at the end of the run,-37.8 (global routes),-469.7,+22.9 SS / -6.5 FF (global routes),0 (global route),not routed,8334,13ff196
