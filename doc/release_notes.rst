@@ -17,6 +17,9 @@ has not.
   1.0.1 held it by case analysis in both modes and timed no path from it.
 * ``make signoff`` also runs the four-state bench on the patched RTL, and the scan shift, SLVT share and channel
   checks on the late change's databases.
+* The late change's repair stage routes every net globally afresh after each of its two rounds of repair and
+  legalization. It ended its global route incrementally, which gave the repaired nets detours, so that the mended
+  patch read -144.6 ps of SS setup after a repair to +5.0 ps (run eco_slice_12).
 
 Release 1.0.1
 -------------
