@@ -86,6 +86,6 @@ rounds gave the figures of the copies above to the tenth, so the stage repeats t
     repair: 988 new or resized cells, every signal net routed again
 
 The worst path ends at port 1 bank 2's register file. The detailed route of every net started at 19:03; on this
-machine the route stage's took 2 h 46 min. At 21:28 this one was in its 13th pass with 213 violations (the route
-stage's had 87 at about the same pass and ended clean after its 32nd), and it was stopped with the run. Not done in this run: that route, the trim, edge, swap and final stages,
+machine the route stage's took 2 h 46 min. At 21:28 this one had read 213 violations after 13 passes (the route
+stage's read 132 after as many passes, and 0 after 31), and it was stopped with the run. Not done in this run: that route, the trim, edge, swap and final stages,
 and with them the late change's sign-off, flat timing and own checks.
